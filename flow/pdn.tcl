@@ -20,9 +20,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 3.0 -pitch 8.0 -offset 8
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macro supply pins join the M8 straps above them, which then cross the macros and carry a bank
-# column's current sideways to both nets' feed points. A macro connect up to M9 would pass
-# through M8, and pdngen then clears M8 over the whole macro (a bank's far net read 14% of drop).
-# The via rows span the macro width, so M5 to M7 cross a bank only between them.
+# Macro supply pins join the M8 straps above them through upright M7 straps over each macro,
+# which then cross the macros and carry a bank column's current sideways to both nets' feed
+# points. A macro connect up to M9 would pass through M8, and pdngen then clears M8 over the
+# whole macro (a bank's far net read 14% of drop). Joined straight from M4 to M8, the via arrays
+# spanned the whole overlap of a pin and a strap, and their M7 layer stood as wide as the macro,
+# past the deck's largest crosswise M7 width of 0.64 um (46 M7.W.2 markers in run signoff-1).
+# The M7 straps are 0.288 um wide, an odd multiple of the 0.032 um line as the deck wants, and
+# on the M7 tracks, so that every stack is one pin high and one strap wide.
 define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_2048x39} -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.114 0.114}
+add_pdn_stripe -grid macros -layer M7 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 1.5 -snap_to_grid
+add_pdn_connect -grid macros -layers {M4 M7} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch {0.114 0.114}
