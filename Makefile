@@ -53,8 +53,9 @@ ci-flow: floorplan
 early:
 	signoff run signoff/baffin_jnd.toml --early $(PLACED)
 
+# on the routed database once there is one, else on the placed one
 check-floorplan:
-	ODB=$(PLACED) CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	ODB=$(CHECK_DATABASE) CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 
 early-ir:
 	mkdir -p $(WORK)/early_ir

@@ -202,8 +202,9 @@ Power grid
 The block's supply pins are its M9 straps, one VDD and one VSS strap in every
 8 um, 1.0 um wide, running the height of the block. Under them M8 straps,
 0.1 um wide, lie in every gap between two cell rails, and stacked vias carry
-the supply down to the cell rails on M1 and M2 and from M8 to the macros' M4
-supply pins. The chip feeds each net from a bump array of 40 um pitch with
+the supply down to the cell rails on M1 and M2. Over each macro, M7 straps
+0.288 um wide, each net every 6 um, join the macro's M4 supply pins to the M8
+straps. The chip feeds each net from a bump array of 40 um pitch with
 16 um pads, VSS bumps offset by 20 um in both directions from VDD bumps, as
 the specification, section Power grid, places them. Each pad feeds the M9
 straps of its net beneath it, and sign-off analyses the static IR drop with

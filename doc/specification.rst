@@ -646,8 +646,11 @@ Structure
      - use
    * - M1, M2
      - cell rails, as the platform draws them, at the row pitch
-   * - M3 to M7
+   * - M3 to M6
      - signals, crossed only by the stacked vias of the grid
+   * - M7
+     - signals; over each macro, vertical straps 0.288 um wide on the M7
+       tracks, VDD and VSS 3 um apart, each net every 6 um
    * - M8
      - horizontal straps, 0.1 um wide, midway between every pair of cell
        rails, VDD and VSS in turn, so each net has a strap every 0.54 um
@@ -665,13 +668,16 @@ repair (run early-ir-1). The thin straps lie between the stacks and cover
 18.5% of M8 for each net.
 
 The macros' M4 supply pins (a bank has 55 of each, 0.768 um apart) join the
-M8 straps of their net above them, so M8 crosses every macro and carries a
-bank column's current sideways to the feed points of both nets. A connection
-up to M9 passes through M8, and pdngen then clears M8 over the whole macro.
-With that grid the current of a bank column could only run along its M9
-straps to the ends of the stack, and the drop on VSS reached 13.7% (run
-early-ir-1). The via rows to the macro pins span the macro width on M5 to M7,
-so signals cross a bank column north to south only between them. Two M9
+M7 straps over the macro where they cross, by stacks one pin high and one strap
+wide, and the M7 straps join the M8 straps of their net, so M8 crosses every
+macro and carries a bank column's current sideways to the feed points of both
+nets. A connection up to M9 passes through M8, and pdngen then clears M8 over
+the whole macro. With that grid the current of a bank column could only run
+along its M9 straps to the ends of the stack, and the drop on VSS reached 13.7%
+(run early-ir-1). Joined straight from M4 to M8, the via arrays spanned the
+whole overlap of a pin and a strap, and their M7 shapes stood as wide as the
+macro, past the rules' largest crosswise M7 width of 0.64 um (run signoff-1).
+Signals cross a bank column north to south on M5 and M7 between the straps. Two M9
 straps of each net cross every bank. The keep-out has no grid.
 
 The sign-off power check feeds each net at a bump array of 40 um pitch. VDD

@@ -45,6 +45,7 @@ proc um {value} {
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
+set spacers 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -52,6 +53,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    # fill and decap cells of a routed layout fill what is left, and are not counted
+    incr spacers
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -62,7 +66,7 @@ set starting [expr {($setting(SYNTH_CELL_AREA) + $macro_area) / $core_area}]
 rule starting_utilization [near $starting 0.54 0.01] \
   [format "%.1f%% from %.0f um2 of synthesized cells and %.0f um2 of macros" [expr {100 * $starting}] $setting(SYNTH_CELL_AREA) $macro_area]
 set placed [expr {($cell_area + $macro_area) / $core_area}]
-rule utilization [expr {$placed <= 0.70}] [format "%.1f%% with taps, scan, buffers and macros (at most 70%%)" [expr {100 * $placed}]]
+rule utilization [expr {$placed <= 0.70}] [format "%.1f%% with taps, scan, buffers and macros, %d fill cells left out (at most 70%%)" [expr {100 * $placed}] $spacers]
 
 # keep-out at the northeast corner of the die
 set size [expr {round($setting(KEEPOUT_SIZE) * $units)}]

@@ -31,7 +31,7 @@ power-summary: activity
 
 own-checks:
 	@status=0; \
-	for check in reset-sim gated-flops slvt-share scan-shift power-summary; do \
+	for check in reset-sim gated-flops slvt-share scan-shift check-floorplan power-summary; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
