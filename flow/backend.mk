@@ -33,6 +33,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The router is left at its last markers after ten passes. Past the fourth pass only the pins at
 # the abutted bank edges were left, and each further pass of the stock 64 took up to 4 minutes.
 export DETAILED_ROUTE_END_ITERATION = 10
+# Markers left after the last pass are mended by a scripted routing ECO in the same step: their
+# nets are routed again around an obstruction over each marker (flow/route_eco.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)route_eco.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final.tcl

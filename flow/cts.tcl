@@ -4,6 +4,63 @@ source $::env(BACKEND_SDC)
 source $::env(BACKEND_SCAN_TCL)
 estimate_parasitics -placement
 
+# leaf buffers beside their registers
+# The tree builder left leaf buffers of the gated trees 40 to 75 um from their registers (the
+# window writer's tree in run signoff-2), and a leaf net routes on the signal layers, so that
+# those registers' clock slew reached 79 ps at TT against the limit of 60. A leaf buffer standing
+# more than 15 um outside the box of its registers moves to the box's centre, with the tree's
+# dummy loads on its net. The longer net above it routes on the clock layers. The repair's
+# detailed placement below legalises them.
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match clkload* [$load getName]]} {
+      lappend dummies $load
+    } elseif {[string match clkbuf_* [$load getName]] || [$load isBlock]} {
+      set leaf 0
+      break
+    } else {
+      lassign [$load getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {!$leaf || ![llength $xs]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] x y
+  set x1 [tcl::mathfunc::min {*}$xs]
+  set x2 [tcl::mathfunc::max {*}$xs]
+  set y1 [tcl::mathfunc::min {*}$ys]
+  set y2 [tcl::mathfunc::max {*}$ys]
+  set outside [expr {max($x1 - $x, 0, $x - $x2) + max($y1 - $y, 0, $y - $y2)}]
+  if {$outside > 15 * [$block getDefUnits]} {
+    set centre_x [expr {($x1 + $x2) / 2}]
+    set centre_y [expr {($y1 + $y2) / 2}]
+    foreach inst [concat [list $buffer] $dummies] {
+      $inst setLocation $centre_x $centre_y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+}
+utl::info FLW 945 "$moved leaf buffers moved beside their registers"
+estimate_parasitics -placement
+
 # clock tree nets, from the port through the tree's buffers
 set block [ord::get_db_block]
 set tree_nets {}
@@ -75,17 +132,24 @@ foreach pass {1 2} {
       $clock_iterm disconnect
     }
 
-    # nearest tree net whose driver switches within 10 ps of the target, else the closest in time
+    # The tree net whose driver switches nearest the target, with each um from the gate to the
+    # net's nearest pin counted as 0.5 ps: in run signoff-2, taps chosen within 10 ps of the
+    # target by driver distance alone hung two gates 110 um from a trunk net.
     lassign [$inst getLocation] x y
     set best ""
     set best_cost 1e30
     foreach net $tree_nets {
       set driver [$net getFirstOutput]
       set arrival [get_property [pin_of $driver] arrival_max_rise]
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / 1000.0}]
-      set late [expr {abs($arrival - $target)}]
-      set cost [expr {$late <= 10 ? $distance : 1e6 + $late}]
+      set distance 1e30
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] pin_x pin_y
+        set distance [expr {min($distance, (abs($pin_x - $x) + abs($pin_y - $y)) / 1000.0)}]
+      }
+      set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
       if {$cost < $best_cost} {
         set best $net
         set best_cost $cost
