@@ -88,15 +88,17 @@ of them is committed, and each is rebuilt from the checkout.
      - ``baffin_jnd.v``
      - final netlist with scan chains and clock tree
    * - parasitics
-     - ``baffin_jnd_slow.spef``, ``baffin_jnd_fast.spef``
-     - extracted parasitics of the routed block
+     - ``baffin_jnd.spef``
+     - parasitics of the routed block as the flow extracts them, with one
+       set of RC rules for both corners
    * - constraints
      - ``baffin_jnd_func.sdc``, ``baffin_jnd_shift.sdc``
      - the block's constraints of both modes
-   * - power
-     - ``baffin_jnd_power.rst``
-     - power of the full, quarter and idle loads, standard cells and macros
-       apart, with the ratios to full load
+
+The power of the full, quarter and idle loads, standard cells and macros
+apart, with the ratios to full load, is written by ``make power-summary`` to
+``build/own_checks/power/summary.txt``; the figures of the signed-off run are
+in its record in ``runs/``.
 
 The macro views stay those of the ASAP7 kit (``fakeram_256x64`` and
 ``fakeram7_2048x39``). Their Liberty views are typical only, so timing
@@ -119,7 +121,7 @@ partner's share of the budget. The block's own allowance for uncertainty is
 Scan test
 =========
 
-The block has 16 scan chains of 505 and 506 flops, from ``scan_in[i]`` to
+The block has 16 scan chains of 504 and 505 flops (8,068 in all), from ``scan_in[i]`` to
 ``scan_out[i]`` on the west edge, which shift at 200 MHz. While ``scan_en`` is
 high every clock gate in the block passes the clock. Each scan flop has only
 an inverting output, so a bit leaves a chain inverted once for every flop that

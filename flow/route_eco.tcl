@@ -1,8 +1,10 @@
 # Routing ECO after detailed routing: the router stops after its last pass with whatever markers
 # are left (one M2 spacing marker at a bank's edge in the route of run signoff-2). Each net named
 # in the report loses its wiring, a routing obstruction covers the marker on its layer, the router
-# routes those nets again, and the obstructions are taken away, so that the new wiring keeps clear
-# of the spot. At most two rounds; markers left after them stay in the report for sign-off.
+# runs again, and the obstructions are taken away, so that the new wiring keeps clear of the spot.
+# The router has no local mode: its first passes rip up and route the whole block again from the
+# guides (seen on the signoff-2 database), so the round costs about as much as the first route.
+# One round only; markers left after it stay in the report for sign-off.
 # The hook is sourced inside a procedure, so the flow's router arguments are read as globals.
 
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
@@ -33,7 +35,7 @@ proc eco_markers {report} {
   return $markers
 }
 
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 1} {incr round} {
   set markers [eco_markers $report]
   if {![llength $markers]} {
     utl::info FLW 951 "routing ECO: no router marker left"

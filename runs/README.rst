@@ -74,6 +74,14 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - none
      - 6 router, 46 deck
      - 7,234 (58.2%)
+   * - `signoff-2 <signoff-2.rst>`_
+     - ``make signoff`` at 37f7b01, GDS and full sign-off
+     - +60.0
+     - 0
+     - +6.7 (FF)
+     - none
+     - 1 router, 0 deck
+     - 7,587 (59.4%)
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_
 records.
