@@ -82,6 +82,18 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - none
      - 1 router, 0 deck
      - 7,587 (59.4%)
+   * - `signoff-3 <signoff-3.rst>`_
+     - ``make signoff`` at eb897f6, GDS, SIGNOFF PASS
+     - +72.0
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0
+     - 7,572 (59.4%)
+
+``signoff.csv`` holds the main figures of signoff-3 as the sign-off command wrote them
+(``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%
+of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_
 records.
