@@ -212,9 +212,11 @@ the specification, section Power grid, places them. Each pad feeds the M9
 straps of its net beneath it, and sign-off analyses the static IR drop with
 those points as the sources.
 
-The block's limit is 2.5% per rail at full load, at the typical corner. The
-early IR run on the placed block gives 1.20% on VDD and 1.25% on VSS
-(estimate). The drop in the chip's grid and package adds to it, so the chip's
+The block's limit is 2.5% per rail at full load, at the typical corner.
+Sign-off reads 2.11% (14.8 mV) on the routed block of run signoff-3, an
+estimate on the typical-only SRAM views; the early IR run on the placed block
+of run early-ir-1, with the earlier macro connection, gave 1.20% on VDD and
+1.25% on VSS. The drop in the chip's grid and package adds to it, so the chip's
 share must leave the sum within the chip's own budget.
 
 
@@ -223,7 +225,10 @@ Open items
 
 * The sign-off figures (timing, power of the three loads, IR drop, cell
   counts and shares) are given in the README, each with the run that produced
-  it, and the README says whether the block is signed off.
+  it, and the README says whether the block is signed off and what is still
+  open.
+* The power and IR figures, and the timing of paths through the macros, rest
+  on the kit's typical-only SRAM views and are estimates.
 
 
 RTL freeze

@@ -435,7 +435,11 @@ the functional mode (``scan_en`` = 0) and 5 ns in the shift mode
 
 The tree starts at the ``clk`` pin in the middle of the west edge and runs a
 trunk to the centre of the core. Clock gates sit near their groups, each
-driving its own subtree.
+driving its own subtree. The nets above the leaf buffers route on M4 to M7;
+a leaf net routes on the signal layers, so each leaf buffer stands beside its
+registers (within 15 um of their box). Leaf buffers of the window writer's
+tree left 40 to 75 um away gave 79 ps of clock slew at TT, against the limit of
+60 ps (run signoff-2).
 
 The first synthesis has 56 clock gates, 9 beside the macros and 47 in the
 logic. A unit whose register groups load at different times splits its gate

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 
 # one corner a session, so that each view keeps its own clock-to-output
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,5 +24,5 @@ set_case_analysis 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name baffin_jnd_$corner -cell_name baffin_jnd $views/baffin_jnd_$corner.lib
+write_timing_model -library_name baffin_jnd_$view_corner -cell_name baffin_jnd $views/baffin_jnd_$view_corner.lib
 write_abstract_lef -bloat_occupied_layers $views/baffin_jnd.lef

@@ -9,50 +9,68 @@ finishes one block every 512 cycles. The block is hardened flat in ASAP7 at 941 
 100 C) with OpenROAD-flow-scripts and the project's own Tcl hooks, and holds about 47,000 cells
 and nine SRAM macros (eight 256x64 window banks and one 2048x39 state store).
 
-<img src="runs/route-1.png" width="300" alt="routed block, run route-1">
+<img src="runs/signoff-3.png" width="300" alt="routed block, run signoff-3">
 
-The picture is the routed block of run route-1: the two window bank columns, the engine column
+The picture is the routed block of run signoff-3: the two window bank columns, the engine column
 between them, the state macro on the south edge and the process monitor keep-out at the
 northeast corner.
 
 ## Status
 
-The block is **not signed off**. The first full sign-off run (signoff-1) judged the route-1 layout:
-22 checks pass, among them the bench on the RTL and both netlists, equivalence, crossings, clocks,
-LVS, power and IR drop. Open are hold at FF (two endpoints, -0.84 ps), the rtl comparison (ten
-constant result bits that synthesis merged), six router markers at abutted bank edges and 46
-M7.W.2 deck markers over the macros. The first three are fixed in the committed RTL and flow, but
-no layout has been rebuilt from those fixes yet, so the figures below are those of route-1. The
-deck markers come from macro-wide via arrays in the grid, and the first attempt to bound them left
-the banks' VDD pins unconnected, so they have no fix yet. The open
-items stand in `signoff/pending`.
+The block is **signed off**: the whole sign-off command ended in SIGNOFF PASS (28 checks passed,
+none pending) on the layout of run signoff-3, which `make signoff` built at commit eb897f6; that
+sign-off run was made at commit e4f643a with `--record` and wrote `runs/signoff.csv`. The
+project's own checks passed on the same layout. The pending list `signoff/pending` is empty.
+Figures below come from signoff-3 unless the run column names another.
 
 RTL freeze: the RTL is frozen at commit 81b984b, which ties off the result word's zero fields. A
 later RTL change needs a reason from a report, a review finding or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 512 cycles per block | 512 | signoff-1 (bench, +test=workload) |
-| testbench | every run passes on RTL and netlists | 10 of 10 runs, RTL, synthesized and final netlist | signoff-1 |
-| coverage | 90% of lines and branches | passes | signoff-1 |
-| mutants | 85% of 30, 70% of 20 more | passes | signoff-1 |
-| setup at SS, 941 ps | slack at least 0 | +84.3 ps | signoff-1 |
-| hold at SS and FF | slack at least 0 | +18.9 ps at SS, **-0.84 ps at FF** | signoff-1 |
-| static IR drop | at most 2.5% per rail | 1.75% (estimate: typical-only SRAM views) | signoff-1 |
-| full-load power | (recorded) | 53.0 mW, 24.6 mW of it in the macros (estimate) | signoff-1 |
-| idle power | at most 15% of full load | 3.4% on the synthesized netlist, no parasitics (estimate); not yet measured on the final netlist | own checks |
-| quarter-load power | at most 40% of full load | 24.4% (same estimate) | own checks |
-| gated flops | at least 90% | 91.5% (7,404 of 8,088) | own checks on route-1 |
-| SLVT cells | at most 25% | 0.5% | own checks on route-1 |
-| scan shift | 16 chains | 16 chains of 505 and 506 flops shift | own checks on route-1 |
-| reset simulation | no unknown control output | passes | own checks (RTL) |
-| placed cells | about 50,000 | 50,426 and 9 macros | signoff-1 |
-| utilization | 54% at the start | 58.2% final | signoff-1 |
-| routing and DRC | no marker | **6 router markers, 46 M7.W.2** | signoff-1 |
+| throughput | at most 512 cycles per block | 512 | signoff-3 (bench, +test=workload) |
+| testbench | every run passes on RTL and netlists | 10 of 10 runs, RTL, synthesized and final netlist | signoff-3 |
+| coverage | 90% of lines and branches | 100% and 100% | signoff-3 |
+| mutants | 85% of 30, 70% of 20 more | 100% and 100% of control mutants | signoff-3 |
+| setup at SS, 941 ps | slack at least 0 | +72.0 ps (TNS 0) | signoff-3 |
+| hold at SS, TT and FF | slack at least 0 | +27.5 ps at SS, +19.1 ps at TT, +9.2 ps at FF | signoff-3 |
+| shift mode, 5 ns | slack at least 0 | setup +2.57 ns at SS, hold +9.2 ps at FF | signoff-3 |
+| clock slew at TT | at most 60 ps | 35.8 ps | signoff-3 |
+| static IR drop | at most 2.5% per rail | 2.11%, 14.8 mV (estimate: typical-only SRAM views) | signoff-3 |
+| full-load power | (recorded) | 53.6 mW, 24.6 mW of it in the macros (estimate) | signoff-3 |
+| idle power | at most 15% of full-load standard-cell power | 8.8% (2.59 of 29.44 mW) | own checks on signoff-3 |
+| quarter-load power | at most 40% of full-load standard-cell power | 30.2% (8.89 of 29.44 mW) | own checks on signoff-3 |
+| gated flops | at least 90% | 91.5% (7,384 of 8,068) | own checks on signoff-3 |
+| SLVT cells | at most 25% | 0.4% (241 of 55,138) | own checks on signoff-3 |
+| scan shift | 16 chains of equal length within one flop | 16 chains of 504 and 505 flops shift | own checks on signoff-3 |
+| reset simulation | no unknown control output | passes, 600 cycles after reset | own checks on signoff-3 |
+| floorplan rules | as the specification gives them | every rule holds on the routed layout | own checks on signoff-3 |
+| placed cells | about 50,000 | 55,138 and 9 macros | signoff-3 |
+| utilization | 54% at the start | 59.4% final | signoff-3 |
+| routing and DRC | no marker | none (the deck ran on the 59 of 294 windows that sign-off draws) | signoff-3 |
 
-Figures come from the runs named, whose records are in `runs/`; route-1 was made from the placement
-of commit c2e60c9 and the back end of commit 76ff2fd. Power and IR rest on the typical-only SRAM
-views and are estimates.
+Power, IR and the macros' timing rest on the typical-only SRAM views and are estimates. The power
+ratios are the own power summary's, on the final netlist with the flow's extracted parasitics at
+the typical corner.
+
+## Open items and weaknesses
+
+- The layout of signoff-3 reused synthesis, floorplan and placement of run signoff-2 (commit
+  37f7b01), whose inputs had not changed; a `make signoff` from an empty work folder at the
+  signed-off commit has not yet finished (see `runs/README.rst`).
+- `make views` writes the hand-off views; its run on the signoff-3 layout is recorded in
+  `runs/README.rst` once it has finished.
+- The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
+  signoff-3 it had nothing to do, and its router call routes the whole block again.
+- The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
+  macros, weighed against the tap's distance; the lead reached is not measured by the flow.
+- The input slices take at most two words in three cycles; resynchronisation repeats without end
+  if the streams are kept two pictures apart; the flow gives `scan_en` two cycles, which the
+  tester must hold (integration notes).
+- Three control-side RTL commits before the freeze (782757c, 8bb7b74, c5b8d2e) removed logic that
+  no input could exercise or that duplicated another check, and their messages name surviving
+  mutants among the reasons. The project's rule is that a surviving mutant gets a better test and
+  the design is not changed to remove one; those removals were not taken back.
 
 ## Tools
 
@@ -74,13 +92,14 @@ macro or an unconnected supply), runs `signoff run --early` on the placed databa
 placed design to the floorplan and scan rules. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the block from a clean checkout to GDS, then runs the whole sign-off command
-and the project's own checks; the stages of route-1 and signoff-1 took about two hours on eight
-cores. `make views` writes the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF,
-SDC) to `build/views/`; it has not been run yet.
+and the project's own checks; in signoff-2 synthesis to GDS took 64 minutes on eight threads, the
+sign-off command 8 and the own checks about 15. After a change that moves the main figures, run
+`signoff run signoff/baffin_jnd.toml --record` and commit `runs/signoff.csv`. `make views` writes
+the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) to `build/views/`.
 
 Other targets: `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `early-ir`,
-`check-floorplan`, `own-checks` (reset simulation, gated flops, SLVT share, scan shift, power per
-load) and `cases` (vectors from the reference model). Every result goes to `build/`.
+`check-floorplan`, `own-checks` (reset simulation, gated flops, SLVT share, scan shift, floorplan
+rules, power per load) and `cases` (vectors from the reference model). Every result goes to `build/`.
 
 ## Contents
 
