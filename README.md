@@ -58,8 +58,8 @@ the typical corner.
 - The layout of signoff-3 reused synthesis, floorplan and placement of run signoff-2 (commit
   37f7b01), whose inputs had not changed; a `make signoff` from an empty work folder at the
   signed-off commit has not yet finished (see `runs/README.rst`).
-- `make views` writes the hand-off views; its run on the signoff-3 layout is recorded in
-  `runs/README.rst` once it has finished.
+- `make views` wrote the hand-off views of the signoff-3 layout (run views-1); nothing but the
+  two Liberty views' clock-to-output figures was read from them.
 - The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
   signoff-3 it had nothing to do, and its router call routes the whole block again.
 - The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
