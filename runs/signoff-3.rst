@@ -73,8 +73,12 @@ and wrote ``runs/signoff.csv``.
 From the flow's logs: the clock tree moved 26 leaf buffers beside their
 registers and inserted 8,717 hold buffers, setup after the tree's repair was
 +64.7 ps; global routing had no overflow, +35.6 ps setup and 197 more hold
-buffers; the final report read +72.0 ps extracted. The macro clocks arrive at
-302.5 to 332.9 ps at SS (142.7 to 161.2 ps at FF).
+buffers; the final report read +72.0 ps extracted. With the final netlist and
+the flow's parasitics at SS, ``make macro-lead`` (a figure, not a check) gives
+the macro clocks a lead of 36.1 to 54.0 ps over the mean clock of the
+registers that drive each macro (bank 0 49.5, bank 1 54.0, bank 2 42.8, bank 3
+36.1, bank 4 49.7, bank 5 36.5, bank 6 39.3, bank 7 37.3, state macro
+38.2 ps), against the plan's 50 ps.
 
 Own checks on this layout (``make own-checks``, run by ``make signoff``)::
 

@@ -7,7 +7,7 @@ CHECK_SPEF ?= $(wildcard $(CHECK_RESULTS)/6_final.spef)
 CHECK_ACTIVITY = build/own_checks/activity
 SCAN_CHAINS_COUNT = 16
 
-.PHONY: reset-sim gated-flops slvt-share scan-shift activity power-summary own-checks own-checks-bad
+.PHONY: reset-sim gated-flops slvt-share scan-shift activity power-summary own-checks own-checks-bad macro-lead
 
 reset-sim:
 	scripts/reset_sim.sh
@@ -28,6 +28,10 @@ $(CHECK_ACTIVITY)/idle.vcd: $(CHECK_NETLIST) tb/baffin_jnd_tb.sv scripts/activit
 
 power-summary: activity
 	scripts/power_summary.tcl $(CHECK_NETLIST) $(CHECK_ACTIVITY) $(CHECK_SPEF)
+
+# a figure, not a check: the macro clocks' lead over the registers that drive the macros
+macro-lead:
+	scripts/macro_lead.tcl $(CHECK_NETLIST) $(CHECK_SPEF)
 
 own-checks:
 	@status=0; \
