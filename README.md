@@ -64,7 +64,7 @@ the typical corner.
   signoff-3 it had nothing to do, and its router call routes the whole block again.
 - The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
   macros, weighed against the tap's distance; the leads reached are 36.1 to 54.0 ps at SS
-  (`make macro-lead` on the signoff-3 layout), six of nine short of the plan's 50 ps.
+  (`make macro-lead` on the signoff-3 layout), six of nine more than 5 ps short of the plan's 50 ps.
 - The input slices take at most two words in three cycles; resynchronisation repeats without end
   if the streams are kept two pictures apart; the flow gives `scan_en` two cycles, which the
   tester must hold (integration notes).
