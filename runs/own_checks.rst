@@ -97,8 +97,14 @@ stops if one passes. Each printed:
      - slvt_share: FAIL, 100.0% of netlist standard cells are SLVT (47014 of 47014, ...)
    * - scan_shift.tcl on the unstitched netlist
      - scan_shift: FAIL, no chain from scan_in[0]
+   * - activity.sh on the netlist cut after 5,000 lines
+     - activity: FAIL, verilator stopped, see build/own_checks/bad/activity/build.log
    * - power_summary.tcl with no activity files
      - power_summary: FAIL, build/own_checks/bad/no_activity/workload.vcd not found
+
+The activity line was added at commit 10417a2, when ``make own-checks-bad`` was run again and
+printed every line above (with 46,960 cells in the SLVT line, the count of the present
+synthesis).
 
 Simulation notes
 ================
@@ -110,13 +116,15 @@ its copy of the kit's sequential models a 10 ps delay, so that a flop behind a
 clock gate or tree buffer cannot take its neighbour's new value in a
 zero-delay run.
 
-The activity runs use Verilator. With the kit's UDP flop models the workload
-run failed at the power-up reset on the netlist, and with the platform's
-``dff.v`` in their place it passes, so ``dff.v`` comes first. It has no scan
-flop, so the SDFH flops of the final netlist fall back to the kit's model, and
-``activity.sh`` fails if the bench does not pass on that netlist. Verilator
-leaves the bench clock out of its trace, and the clock root takes its activity
-from the constraints.
+The activity runs use Verilator. The kit's cell models are built from UDPs,
+and their flops race in Verilator behind a clock tree. Since commit 61ce046,
+``activity.sh`` has Yosys write every cell's function from the typical Liberty
+(continuous assignments and edge-triggered registers) and adds a clock gate
+model of its own (a latch open while the clock is low, and an AND), since
+Liberty gives the clock gate no function; it fails if a cell of the netlist has
+no model or if the bench does not pass on the netlist. Verilator leaves the
+bench clock out of its trace, and the clock root takes its activity from the
+constraints.
 
 On the route-1 layout
 =====================
@@ -136,3 +144,18 @@ zero-delay model stands behind the clock tree buffers and races. The activity
 script now gives the sequential outputs 10 ps in its copy of the model, as the
 shift simulation does; that run was started but had not finished, so no power
 summary of the final netlist exists yet.
+
+With the Liberty models, all three loads passed on the route-1 netlist, and the
+power summary with route-1's parasitics printed::
+
+   power_summary: PASS, idle 8.9% (at most 15%) and quarter 30.4% (at most 40%) of full-load standard-cell power, 28.867 mW
+
+On the signoff-3 layout
+=======================
+
+``make signoff`` ran ``make own-checks`` on the final database, netlist and
+parasitics of signoff-3 (the record of that run lists every line). All passed:
+reset simulation, gated flops 91.5%, SLVT 0.4%, scan shift on 16 chains of 504
+and 505 flops, every floorplan rule on the routed layout, and the power
+summary with 100% of pins annotated: idle 8.8% and quarter 30.2% of 29.441 mW
+full-load standard-cell power.

@@ -49,5 +49,6 @@ own-checks-bad:
 	sed -E 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/' $(CHECK_SYNTH) > build/own_checks/bad/slvt.v
 	! scripts/slvt_share.tcl build/own_checks/bad/slvt.v
 	! scripts/scan_shift.tcl $(CHECK_SYNTH) $(SCAN_CHAINS_COUNT)
+	! scripts/activity.sh build/own_checks/bad/truncated.v build/own_checks/bad/activity
 	! scripts/power_summary.tcl $(CHECK_SYNTH) build/own_checks/bad/no_activity
 	@echo "own checks: every check failed on its bad input"
