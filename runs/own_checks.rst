@@ -102,7 +102,7 @@ stops if one passes. Each printed:
    * - power_summary.tcl with no activity files
      - power_summary: FAIL, build/own_checks/bad/no_activity/workload.vcd not found
 
-The activity line was added at commit 10417a2, when ``make own-checks-bad`` was run again and
+The activity line was added at commit 8a2e7a8, with whose checkout ``make own-checks-bad`` was run again and
 printed every line above (with 46,960 cells in the SLVT line, the count of the present
 synthesis).
 
