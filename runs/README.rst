@@ -90,6 +90,22 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - none
      - 0
      - 7,572 (59.4%)
+   * - `signoff-4 <signoff-4.rst>`_
+     - ``make signoff`` in a clean clone of d1e939d, SIGNOFF PASS
+     - +72.0
+     - 0
+     - +9.2 (FF)
+     - none
+     - 0
+     - 7,572 (59.4%)
+   * - `views-1 <views-1.rst>`_
+     - ``make views`` on the signoff-3 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-3 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%

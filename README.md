@@ -18,10 +18,12 @@ northeast corner.
 ## Status
 
 The block is **signed off**: the whole sign-off command ended in SIGNOFF PASS (28 checks passed,
-none pending) on the layout of run signoff-3, which `make signoff` built at commit eb897f6; that
-sign-off run was made at commit e4f643a with `--record` and wrote `runs/signoff.csv`. The
-project's own checks passed on the same layout. The pending list `signoff/pending` is empty.
-Figures below come from signoff-3 unless the run column names another.
+none pending) on the layout that `make signoff` builds. Run signoff-3 built it at commit eb897f6,
+and a sign-off run on it at commit e4f643a with `--record` wrote `runs/signoff.csv`. Run signoff-4
+then ran `make signoff` in a clean clone of commit d1e939d: every stage gave the same database
+checksum as signoff-3, the sign-off command ended in SIGNOFF PASS with the record check holding,
+and the own checks passed. The pending list `signoff/pending` is empty. Figures below come from
+signoff-3 unless the run column names another; signoff-4 gave the same.
 
 RTL freeze: the RTL is frozen at commit 81b984b, which ties off the result word's zero fields. A
 later RTL change needs a reason from a report, a review finding or a failing test.
@@ -55,9 +57,6 @@ the typical corner.
 
 ## Open items and weaknesses
 
-- The layout of signoff-3 reused synthesis, floorplan and placement of run signoff-2 (commit
-  37f7b01), whose inputs had not changed; a `make signoff` from an empty work folder at the
-  signed-off commit has not yet finished (see `runs/README.rst`).
 - `make views` wrote the hand-off views of the signoff-3 layout (run views-1); nothing but the
   two Liberty views' clock-to-output figures was read from them.
 - The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
@@ -94,7 +93,8 @@ placed design to the floorplan and scan rules. `.ci/run` installs what it needs 
 
 `make signoff` builds the block from a clean checkout to GDS, then runs the whole sign-off command
 and the project's own checks; in signoff-2 synthesis to GDS took 64 minutes on eight threads, the
-sign-off command 8 and the own checks about 15. After a change that moves the main figures, run
+sign-off command 8 and the own checks about 15; in a clean clone (signoff-4) the whole target took
+88 minutes. After a change that moves the main figures, run
 `signoff run signoff/baffin_jnd.toml --record` and commit `runs/signoff.csv`. `make views` writes
 the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) to `build/views/`.
 
