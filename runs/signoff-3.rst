@@ -117,6 +117,11 @@ Notes that sign-off printed
 Not run
 -------
 
-The DRC deck did not run on the 235 windows that sign-off did not draw. No
+The DRC deck did not run on the 235 windows that sign-off did not draw in
+this run. Afterwards, at commit 0f6b861, three more draws were run on the same
+layout, ``signoff run signoff/baffin_jnd.toml --only drc --seed N -j 4`` with N
+= 2, 3 and 4, each with its own ``--out``: each passed on 59 windows (11 to 12
+minutes each). How many distinct windows the four draws cover together was
+not counted. No
 run was made from an empty work folder after the clock-tree change; signoff-2
 and signoff-3 together cover every stage of the committed flow.

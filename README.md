@@ -49,7 +49,7 @@ later RTL change needs a reason from a report, a review finding or a failing tes
 | floorplan rules | as the specification gives them | every rule holds on the routed layout | own checks on signoff-3 |
 | placed cells | about 50,000 | 55,138 and 9 macros | signoff-3 |
 | utilization | 54% at the start | 59.4% final | signoff-3 |
-| routing and DRC | no marker | none (the deck ran on the 59 of 294 windows that sign-off draws) | signoff-3 |
+| routing and DRC | no marker | none (the deck ran on the 59 of 294 windows that sign-off draws; three more draws, `--only drc --seed 2`, `3` and `4`, each passed on 59 windows) | signoff-3 |
 
 Power, IR and the macros' timing rest on the typical-only SRAM views and are estimates. The power
 ratios are the own power summary's, on the final netlist with the flow's extracted parasitics at
@@ -59,6 +59,9 @@ the typical corner.
 
 - `make views` wrote the hand-off views of the signoff-3 layout (run views-1); nothing but the
   two Liberty views' clock-to-output figures was read from them.
+- The DRC deck runs on a draw of 59 of the die's 294 windows. Four draws passed on the signed-off
+  layout; how many distinct windows they cover together was not counted, and no run covered all
+  294.
 - The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
   signoff-3 it had nothing to do, and its router call routes the whole block again.
 - The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
