@@ -5,7 +5,7 @@ The repository at commit d1e939d was cloned into an empty folder and
 ``make signoff`` was run there, with an empty ``HOME`` and only ``PATH``,
 ``FLOW_HOME`` and ``PYTHON_EXE`` set, on eight threads::
 
-   git clone /work/main CLONE && cd CLONE
+   git clone PROJECT CLONE && cd CLONE
    env -i PATH=$PATH FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE HOME= make signoff
 
 The flow ran every stage from synthesis to GDS in 61 minutes (detailed routing
