@@ -9,9 +9,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# shift mode: every scan flop takes its scan input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 10 [all_outputs]
@@ -30,6 +27,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # every port, tester timing
+# scan_en is a data input here, so its change between shift and capture is timed in the 5 ns cycle
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -127,12 +127,14 @@ high every clock gate in the block passes the clock. Each scan flop has only
 an inverting output, so a bit leaves a chain inverted once for every flop that
 it passed.
 
-The tester must hold ``scan_en`` steady for at least two clock cycles before a
-capture edge and for at least two cycles after it. Sign-off's functional mode
-holds ``scan_en`` at 0 by case analysis, and its shift mode holds it at 1 and
-times the shift paths at 5 ns, so no sign-off mode times a change of
-``scan_en``. The flow gives the paths from ``scan_en`` two cycles of 941 ps
-and no more.
+``scan_en`` must change only in a cycle of the 5 ns shift clock, within
+2.0 ns of the clock edge (counted, like every budget, from the mean clock
+arrival at the block's registers), and must stay steady until the next edge.
+The capture cycle after a shift, and the first shift cycle after a capture,
+therefore run at 5 ns. Sign-off's shift mode times exactly this. In run
+shift-1, on the signoff-3 layout, the enable tree reached the last scan flop
+and clock gate with 2.12 ns of setup slack at SS and 17.4 ps of hold slack at
+FF. A change of ``scan_en`` within a 941 ps cycle is not timed.
 
 
 Reset

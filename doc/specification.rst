@@ -506,13 +506,16 @@ flop that it crossed. The RTL carries ``scan_in`` and ``scan_out`` as ports
 (``scan_in`` unread, ``scan_out`` tied low), and the flow makes the
 connections.
 
-``scan_en`` changes only between shift and capture. Sign-off's functional mode
-holds it at 0 by case analysis, and its shift mode holds it at 1 and times the
-shift paths at 5 ns, so neither mode times a change of ``scan_en``. The flow
-frees ``scan_en`` from the case analysis, so that the scan paths get hold
-repair, and gives its paths two cycles of 941 ps, so that repair does not
-build the enable tree of 8,088 loads for one cycle. The integration notes,
-section Scan test, give the rule that this places on the tester.
+``scan_en`` changes only between shift and capture, in cycles of the 5 ns
+shift clock. Sign-off's functional mode holds it at 0 by case analysis. Its
+shift mode leaves it free and times it as a data input with the shift mode's
+port budget of 2.0 ns, so the shift mode covers the shift paths, the change of
+``scan_en`` at every scan flop and clock gate, and the capture cycle at 5 ns.
+The flow also frees ``scan_en``, so that the scan paths get hold repair, and
+gives its paths two cycles of 941 ps, so that repair does not build the enable
+tree of 8,088 loads for one cycle. The 5 ns timing of the shift mode is what
+justifies those two cycles. The integration notes, section Scan test, give the
+rule that this places on the tester.
 
 
 Floorplan
