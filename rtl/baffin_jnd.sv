@@ -349,4 +349,30 @@ module baffin_jnd #(
   // chains are stitched in the flow
   assign scan_out = 16'd0;
 
+  // cycles since the last block start, read by an assertion alone, so synthesis removes them
+  logic [9:0] start_gap;
+
+  always_ff @(posedge clk) begin
+    if (reset_leaf[LEAF_SEARCH]) begin
+      start_gap <= 10'd512;
+    end else if (block_start) begin
+      start_gap <= 10'd1;
+    end else if (start_gap != 10'd512) begin
+      start_gap <= start_gap + 10'd1;
+    end
+  end
+
+  // timing that the control side relies on without a handshake
+  always @(posedge clk) begin
+    if (~reset_leaf[LEAF_SEARCH] & block_start) begin
+      start_spacing: assert (start_gap == 10'd512);
+    end
+    if (~reset_leaf[LEAF_STREAMS] & config_ready) begin
+      config_when_idle: assert (u_search.search_idle);
+    end
+    if (~reset_leaf[LEAF_FILTER]) begin
+      sensitivity_before_scale: assert (u_masking_filter.phase != u_masking_filter.SCALE || u_masking_filter.step != 4'd0 || u_sensitivity.valid == 6'd0);
+    end
+  end
+
 endmodule
