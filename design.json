@@ -42,7 +42,8 @@
       "+test=edges",
       "+test=stall",
       "+test=reset",
-      "+test=feedback"
+      "+test=feedback",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",
