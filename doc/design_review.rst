@@ -154,3 +154,63 @@ kept in the same form.
      - A first-word code opens a packet, and next-word codes with no packet
        open are dropped.
      - ``+test=reset``
+
+Before the RTL freeze, control logic that no run could exercise was removed
+from the control side: the filter's wait for the sensitivity, the state port's
+restart at a header, the guard on the start permit after a block start, two
+fields of the state store's held word, and the read of the search's idle flag
+in configuration acceptance. Each removal rests on a fact that the logic left
+behind does not enforce, so a later change that broke the fact would pass every
+run. The cases below keep those facts under test. No removed logic was
+restored.
+
+.. list-table:: Removed control
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - The filter loads the sensitivity when its scale phase starts, with no
+       handshake. The sensitivity is ready 7 cycles after the search result
+       and the scale phase starts 18 cycles after it at the earliest. A change
+       that lengthened the sensitivity pipeline or shortened the filter would
+       scale with the previous block's sensitivity, which no run sees while
+       the knots are equal.
+     - medium
+     - The RTL asserts that no block is in the sensitivity pipeline when the
+       scale phase loads it (``sensitivity_before_scale``).
+     - every bench run on the RTL
+   * - DR-17
+     - The start permit of the state store is registered and shows the old
+       slot count and state rows for two cycles after a block start. A second
+       start in those cycles would use a permit that no longer holds. Only the
+       search's rule of one start in 512 cycles prevents it.
+     - medium
+     - The RTL asserts that block starts are at least 512 cycles apart
+       (``start_spacing``).
+     - every bench run on the RTL
+   * - DR-18
+     - A configuration word is accepted on the control side's own counts of
+       rows not yet started and blocks not yet in the result queue. A change
+       to either count that let a word in while the search still held a block
+       would go unseen by a packet that changes nothing that block uses.
+     - medium
+     - The RTL asserts that a configuration word can be taken only while the
+       search reports itself idle (``config_when_idle``).
+     - every bench run on the RTL
+   * - DR-19
+     - The memory fabric restarts inside a picture, so a state header arrives
+       before a block row is complete. The state port does not restart the
+       row at a header, and the held word keeps only its slot and a row-end
+       flag, which is exact only while accepted words alone move the row
+       count.
+     - medium
+     - A source that restarts inside a picture must have the block reset with
+       it, and reset returns the state store to word 0 of its first block row
+       (the interface document, section Reset). An early header without a
+       reset is listed there as not handled, with its outcome.
+     - ``+test=restart``

@@ -142,7 +142,7 @@ Ports
      - 1
      - west
      - 470 ps
-     - 0 in the functional mode, 1 in the shift mode
+     - 0 in the functional mode, 1 while the chains shift
    * - ``scan_in``
      - in
      - 16
@@ -613,6 +613,17 @@ arrives while the ports search is applied word by word as usual, because no
 block is in flight. A packet cut by reset keeps none of its words, and a
 complete packet sent after the reset applies in full.
 
+Restart of a source
+-------------------
+
+A source that restarts its stream inside a picture, for example the memory
+fabric after a reset of its own, must have the block reset with it. Reset
+returns the state store to word 0 of its first block row, and the state port
+drops every word until the resynchronisation takes a header. A block row that the restart cut short
+therefore needs no further words, and the restarted stream can go straight to
+a header. The streams resume at the picture that the rules above give, and
+that picture gives every result.
+
 
 Not handled
 ===========
@@ -633,5 +644,14 @@ The block does not detect or recover from the cases below.
 * The number of words in a picture and the place of the ``_first`` bits. A
   stream that departs from its format leaves the results unspecified until
   the next reset.
+* A state header that arrives before the rows of its picture are complete,
+  with no reset of the block. The state port holds the header until the
+  current stream has taken the next picture's header, and a block that needs
+  a missing row never starts. The block therefore stops, with every ready
+  output low once its buffers are full, until it is reset. Only when every
+  block that waits fits in the current buffer (two blocks) does the current
+  stream reach the next header. The state port then takes the early header
+  without closing the unfinished block row, and the state words that follow
+  land in the wrong lanes.
 * The contents of the state stream, including the zeros of the first picture
   after reset.

@@ -793,6 +793,13 @@ Verilator time.
    * - ``+test=feedback``
      - width 38 blocks, short height, three pictures, each picture's result
        states returned as the next picture's state stream
+   * - ``+test=restart``
+     - the state stream cut inside a block row and followed at once by a
+       header, with a reset of the block, then whole pictures with random
+       states (DR-19)
+
+Assertions in the RTL check the control timing of DR-16 to DR-18 in every run
+on the RTL.
 
 The sign-off command ``signoff run signoff/baffin_jnd.toml`` checks the
 testbench on RTL and netlists, coverage, mutants, equivalence, timing in both
