@@ -113,3 +113,6 @@ of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_
 records.
+
+The bench's control assertions and its restart run were run on bad copies of the RTL, as
+`bench-checks-bad <bench-checks-bad.rst>`_ records.

@@ -73,7 +73,10 @@ the typical corner.
 - Three control-side RTL commits before the freeze (782757c, 8bb7b74, c5b8d2e) removed logic that
   no input could exercise or that duplicated another check, and their messages name surviving
   mutants among the reasons. The project's rule is that a surviving mutant gets a better test and
-  the design is not changed to remove one; those removals were not taken back.
+  the design is not changed to remove one. The removals stand, and the facts they rest on are now
+  tested (design review DR-16 to DR-19): three assertions in `baffin_jnd` act in every bench run on
+  the RTL, and `+test=restart` covers a state stream cut inside a block row. The assertions are
+  absent from the netlists, and `+test=restart` has not yet run on one (run bench-checks-bad).
 
 ## Tools
 
