@@ -9,10 +9,12 @@ export BACKEND_SCAN_TCL = $(FLOW_DIR)scan_timing.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # repair, after the tree and at global route
-# Hold is repaired at both corners with 20 ps to spare, for the parasitics that only extraction
-# sees and for the block's hold inside the chip, which reads a few ps worse than alone. With 10 ps
-# the extracted fast corner of route-1 missed by 1.5 ps.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired at both corners with 15 ps to spare, for the parasitics that only extraction
+# sees and for the block's hold inside the chip, which reads a few ps worse than alone. The worst
+# extracted fast-corner paths (ports and engine to window writer) lose 7 to 11 ps from the flow's
+# figure: with 10 ps route-1 missed by 1.5 ps, and with 20 ps signoff-3 kept 9.2 ps but spent
+# most of its 8,717 hold buffers on scan hops whose slack lay between 0 and 20 ps.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

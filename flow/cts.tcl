@@ -61,6 +61,9 @@ foreach net [$block getNets] {
 utl::info FLW 945 "$moved leaf buffers moved beside their registers"
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # clock tree nets, from the port through the tree's buffers
 set block [ord::get_db_block]
 set tree_nets {}
