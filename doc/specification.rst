@@ -499,7 +499,12 @@ with SDFH flops of the same drive and threshold voltage. After global
 placement a second script stitches them into 16 chains of 505 and 506 flops.
 The flops are sorted south to north and cut into one band for each chain, and
 a chain runs east through the lower half of its band and back west through
-the upper half, from ``scan_in`` to ``scan_out`` on the west edge. SDFH has
+the upper half, from ``scan_in`` to ``scan_out`` on the west edge. Once the
+clock tree is built, each chain is stitched again with the same flops, so that
+the flops on one leaf net of the tree follow one another, in the order in which
+the chain first met their leaf. A hop between two flops of one leaf has almost
+no skew, so it needs no hold buffer, and only the hops between leaves keep the
+skew of the tree. SDFH has
 only a QN output, so each flop inverts the data that it passes on. The
 project's shift simulation expects a bit to come out inverted once for every
 flop that it crossed. The RTL carries ``scan_in`` and ``scan_out`` as ports
