@@ -1,16 +1,23 @@
 VIEWS = $(CURDIR)/build/views
+VIEWS_WORK = $(CURDIR)/build/views_work
+VIEWS_RUN = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
+KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE *= *//p' flow/config.mk)
 
-.PHONY: views
+.PHONY: views views-check
 
 # hand-off views of the routed block
 views: final
-	mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/baffin_jnd.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/baffin_jnd.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/baffin_jnd.spef
 	cp constraints/func.sdc $(VIEWS)/baffin_jnd_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/baffin_jnd_shift.sdc
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS=slow VIEWS_DIR=$(VIEWS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow run
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' CORNERS=fast VIEWS_DIR=$(VIEWS) \
-	  RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(VIEWS_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(MAKE) --no-print-directory views-check
+
+# abstract against the netlist and the monitor keep-out
+views-check:
+	scripts/check_abstract.tcl $(VIEWS)/baffin_jnd.lef $(VIEWS)/baffin_jnd.v $(KEEPOUT_SIZE)
