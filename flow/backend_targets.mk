@@ -18,6 +18,7 @@ views: final
 	$(VIEWS_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
 	$(MAKE) --no-print-directory views-check
 
-# abstract against the netlist and the monitor keep-out
+# abstract against the netlist and the monitor keep-out, Liberty views against flat timing
 views-check:
 	scripts/check_abstract.tcl $(VIEWS)/baffin_jnd.lef $(VIEWS)/baffin_jnd.v $(KEEPOUT_SIZE)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_views.tcl RUN_LOG_NAME_STEM=views_check run
