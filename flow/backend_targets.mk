@@ -6,6 +6,8 @@ KEEPOUT_SIZE := $(shell sed -n 's/^export KEEPOUT_SIZE *= *//p' flow/config.mk)
 .PHONY: views views-check
 
 # hand-off views of the routed block
+# The power summary is made again after the final step, so that it reads the final netlist and
+# parasitics, which the checks' file names pick up only once they exist.
 views: final
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -16,6 +18,8 @@ views: final
 	cp constraints/shift.sdc $(VIEWS)/baffin_jnd_shift.sdc
 	$(VIEWS_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow run
 	$(VIEWS_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(MAKE) --no-print-directory power-summary CHECK_NETLIST=$(RESULTS)/6_final.v CHECK_SPEF=$(RESULTS)/6_final.spef
+	scripts/view_power.tcl $(VIEWS) $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(CHECK_ACTIVITY) build/own_checks/power
 	$(MAKE) --no-print-directory views-check
 
 # abstract against the netlist and the monitor keep-out, Liberty views against flat timing
