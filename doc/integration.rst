@@ -64,41 +64,137 @@ through the block.
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block to ``build/views/``. None
-of them is committed, and each is rebuilt from the checkout.
+``make views`` writes the views of the routed block to ``build/views/`` and
+checks them. None of them is committed, each is rebuilt from the checkout, and
+the target fails when a check fails.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 22 34 44
+   :widths: 14 26 30 30
 
    * - view
      - file
      - content
+     - checked with
    * - layout
      - ``baffin_jnd.gds``
      - GDS of the routed block
+     - sign-off's DRC and LVS, which read the same final GDS of the flow
    * - abstract
      - ``baffin_jnd.lef``
-     - outline, pins, obstructions and the M9 supply straps
+     - outline, pins, the M9 supply straps, and obstructions on every layer
+       outside the monitor square
+     - ``scripts/check_abstract.tcl``, which fails on an obstruction or pin
+       in the square and on a port without a pin on its interface's edge
    * - timing
      - ``baffin_jnd_slow.lib``, ``baffin_jnd_fast.lib``
-     - Liberty timing models of the SS and FF corners, each written with
-       one corner loaded
+     - Liberty timing models of the SS and FF corners
+     - ``scripts/check_views.tcl``, which times each view in a one-instance
+       top against flat timing of the netlist, parasitics and functional
+       constraints
    * - netlist
      - ``baffin_jnd.v``
      - final netlist with scan chains and clock tree
+     - ``scripts/check_views.tcl``, which reads it with both SDC views and
+       times it flat, with the same slack at every interface as sign-off
    * - parasitics
      - ``baffin_jnd.spef``
      - parasitics of the routed block as the flow extracts them, with one
        set of RC rules for both corners
+     - ``scripts/check_views.tcl``, as for the netlist
    * - constraints
      - ``baffin_jnd_func.sdc``, ``baffin_jnd_shift.sdc``
      - the block's constraints of both modes
+     - ``scripts/check_views.tcl``, which reads both on the netlist in one
+       session, as modes ``func`` and ``shift``, and fails on a warning
+   * - power
+     - ``baffin_jnd_power.txt``
+     - power at full load, quarter load and idle, with the corner,
+       parasitics and activity it rests on
+     - ``scripts/view_power.tcl``, which takes the figures of
+       ``make power-summary`` only when they were computed on the netlist
+       and parasitics of these views after them
 
-The power of the full, quarter and idle loads, standard cells and macros
-apart, with the ratios to full load, is written by ``make power-summary`` to
-``build/own_checks/power/summary.txt``; the figures of the signed-off run are
-in its record in ``runs/``.
+The SDC views are the block's own constraints. They find the block's
+reference register with the SDC helper of the installed sign-off command, and
+they propagate the clock only when ``::clock_tree_built`` is set to 1 before
+they are read.
+
+The abstract leaves the 24 x 24 um monitor square open on every layer. Each
+layer is obstructed over the rest of the die, so the chip routes over the
+block only in the square.
+
+
+Timing views
+------------
+
+Each Liberty view was written in a session with its own corner alone. The
+ports carry no driving cell, because the chip drives ``clk`` and every input
+with its own cells, but each input was timed with the slew that
+``BUFx4_ASAP7_75t_R`` gives it in sign-off.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which lies a fixed time after the edge at the ``clk`` pin. The check times the
+outside registers of a one-instance top at the early and late arrival of the
+block's reference register, as sign-off does.
+
+.. list-table:: Clock arrival at the block's registers, layout of signoff-3, with BUFx4_ASAP7_75t_R driving clk
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - mean arrival
+     - 309.4
+     - 180.4
+   * - reference register, early
+     - 286.7
+     - 168.1
+   * - reference register, late
+     - 332.1
+     - 192.7
+
+Without derates the views agree with flat timing within 6 ps on every
+interface, hold at the outputs aside. OpenSTA writes the views without the
+block's 5% derate for on-chip variation, and with the latest clock-to-output
+arrival alone. A derate that the chip sets on the block's instance covers the
+clock-to-output arcs for setup. It does not reach the setup and hold arcs of
+the inputs, and hold at the outputs is read from the latest arrival, so these
+read better in the views than in flat sign-off. The chip keeps the margins
+below on paths to and from the block, or times those paths flat with the
+netlist, parasitics and SDC views.
+
+.. list-table:: Margins for the views, largest difference to flat sign-off in run views-2, rounded up
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - check
+     - SS (ps)
+     - FF (ps)
+   * - setup at the inputs
+     - 35
+     - 23
+   * - hold at the inputs
+     - 19
+     - 10
+   * - hold at the outputs
+     - 41
+     - 26
+
+The Liberty views time the functional mode only, with ``scan_en`` held at 0.
+Shift mode is timed flat with the netlist, parasitics and shift SDC view.
+
+
+Power view
+----------
+
+``baffin_jnd_power.txt`` gives the power of the full, quarter and idle loads
+of the testbench, with standard cells, clock network and macros apart and the
+ratios to full load. It is computed at the typical corner with the parasitics
+of these views and the activity of a simulation of their netlist without
+delays. Figures that rest on the typical-only SRAM views or leave glitch power
+out are marked as estimates, which is every figure but the clock network's.
 
 The macro views stay those of the ASAP7 kit (``fakeram_256x64`` and
 ``fakeram7_2048x39``). Their Liberty views are typical only, so timing
