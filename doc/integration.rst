@@ -213,6 +213,14 @@ block's mean register arrival and a partner's registers comes out of that
 partner's share of the budget. The block's own allowance for uncertainty is
 28 ps for setup and 8 ps for hold.
 
+Hold inside the block has 3.0 ps of slack at FF after that allowance (run
+signoff-5), on a scan hop between two leaves of the block's tree. Flat timing
+of a whole chip can read such paths a few ps worse than the block alone, for
+example through a different clock slew at ``clk``. The chip should time the
+block flat at FF with the netlist, parasitics and SDC views before tape-out,
+and should drive ``clk`` with a slew close to that of ``BUFx4_ASAP7_75t_R``
+(26 ps at FF), for which the block was closed.
+
 
 Scan test
 =========
@@ -228,9 +236,9 @@ it passed.
 arrival at the block's registers), and must stay steady until the next edge.
 The capture cycle after a shift, and the first shift cycle after a capture,
 therefore run at 5 ns. Sign-off's shift mode times exactly this. In run
-shift-1, on the signoff-3 layout, the enable tree reached the last scan flop
-and clock gate with 2.12 ns of setup slack at SS and 17.4 ps of hold slack at
-FF. A change of ``scan_en`` within a 941 ps cycle is not timed.
+signoff-5 the enable tree reached the last scan flop and clock gate with
+2.12 ns of setup slack at SS and 16.2 ps of hold slack at FF. A change of
+``scan_en`` within a 941 ps cycle is not timed.
 
 
 Reset
@@ -311,7 +319,7 @@ straps of its net beneath it, and sign-off analyses the static IR drop with
 those points as the sources.
 
 The block's limit is 2.5% per rail at full load, at the typical corner.
-Sign-off reads 2.11% (14.8 mV) on the routed block of run signoff-3, an
+Sign-off reads 2.14% (15.0 mV) on the routed block of run signoff-5, an
 estimate on the typical-only SRAM views; the early IR run on the placed block
 of run early-ir-1, with the earlier macro connection, gave 1.20% on VDD and
 1.25% on VSS. The drop in the chip's grid and package adds to it, so the chip's

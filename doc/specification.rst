@@ -134,10 +134,10 @@ gates, which the last row counts. With 18 cells in the top module they make
 47,014 standard cells of 6,224 um\ :sup:`2`, besides the nine macros. Scan
 replaces flops and adds none. Global placement removes 3,794 buffers of the
 synthesis, and the placed block holds 50,442 instances: the macros, 5,859 tap
-and end cells and 44,574 logic cells. The clock tree, the hold buffers on the
-644 signal inputs of the macros and the repair after routing add several
-thousand more, so the placed count, tap cells included, is above the planned
-50,000 already at 16 engines (run synth-1).
+and end cells and 44,574 logic cells. The clock tree, the hold buffers and
+the repair after the tree add about 4,000 more, so the routed block holds
+48,539 placed cells, tap cells and 2,315 hold buffers included (run
+signoff-5).
 
 The top module ``baffin_jnd`` has the parameter ``NUM_ENGINES``, which is 16,
 the lowest value of the accepted range of 16 to 20. An engine is about 1,440

@@ -98,6 +98,30 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - none
      - 0
      - 7,572 (59.4%)
+   * - `shift-1 <shift-1.rst>`_
+     - ``signoff run --only timing`` on the signoff-3 layout, ``scan_en`` timed in the shift mode
+     - +72.0
+     - 0
+     - +9.2 (FF)
+     - not run
+     - not run
+     - 7,572 (59.4%)
+   * - `hold-1 <hold-1.rst>`_
+     - hold buffers of signoff-3 by class; tree step and global route trials on its placement
+     - +33.1 to +34.7 (global route)
+     - 0
+     - not run
+     - none
+     - not run
+     - not run
+   * - `signoff-5 <signoff-5.rst>`_
+     - ``make signoff`` at 872ba06, GDS; record failed until ``--record``, then SIGNOFF PASS
+     - +72.6
+     - 0
+     - +3.0 (FF)
+     - none
+     - 0
+     - 7,091 (57.7%)
    * - `views-1 <views-1.rst>`_
      - ``make views`` on the signoff-3 layout
      - not run
@@ -107,7 +131,7 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
 
-``signoff.csv`` holds the main figures of signoff-3 as the sign-off command wrote them
+``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%
 of them.
 

@@ -2,15 +2,15 @@ name,figure,value
 baffin_jnd,bench_cycles_per_block,512
 baffin_jnd,bench_window_end_ns,72657
 baffin_jnd,bench_window_start_ns,683
-baffin_jnd,cell_area_um2,7571.73
+baffin_jnd,cell_area_um2,7090.66
 baffin_jnd,core_area_um2,28208.2
 baffin_jnd,die_area_um2,28953.4
 baffin_jnd,excepted_endpoints,0
-baffin_jnd,exceptions,2
-baffin_jnd,hold_slack_ns,0.009174
+baffin_jnd,exceptions,1
+baffin_jnd,hold_slack_ns,0.002985
 baffin_jnd,period_ns,0.941
-baffin_jnd,power_mw,53.5525
-baffin_jnd,setup_slack_ns,0.072039
+baffin_jnd,power_mw,52.8584
+baffin_jnd,setup_slack_ns,0.072584
 baffin_jnd,synth_cells,46960
-baffin_jnd,timed_endpoints,33776
-baffin_jnd,wire_length_um,300029
+baffin_jnd,timed_endpoints,41900
+baffin_jnd,wire_length_um,300222
