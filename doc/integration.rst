@@ -138,7 +138,7 @@ which lies a fixed time after the edge at the ``clk`` pin. The check times the
 outside registers of a one-instance top at the early and late arrival of the
 block's reference register, as sign-off does.
 
-.. list-table:: Clock arrival at the block's registers, layout of signoff-3, with BUFx4_ASAP7_75t_R driving clk
+.. list-table:: Clock arrival at the block's registers, layout of signoff-5, with BUFx4_ASAP7_75t_R driving clk
    :header-rows: 1
    :widths: 40 20 20
 
@@ -146,14 +146,14 @@ block's reference register, as sign-off does.
      - SS (ps)
      - FF (ps)
    * - mean arrival
-     - 309.4
-     - 180.4
+     - 310.6
+     - 181.2
    * - reference register, early
-     - 286.7
-     - 168.1
+     - 287.9
+     - 168.8
    * - reference register, late
-     - 332.1
-     - 192.7
+     - 333.2
+     - 193.7
 
 Without derates the views agree with flat timing within 6 ps on every
 interface, hold at the outputs aside. OpenSTA writes the views without the
@@ -165,7 +165,7 @@ read better in the views than in flat sign-off. The chip keeps the margins
 below on paths to and from the block, or times those paths flat with the
 netlist, parasitics and SDC views.
 
-.. list-table:: Margins for the views, largest difference to flat sign-off in run views-2, rounded up
+.. list-table:: Margins for the views, largest difference to flat sign-off in run views-2 on the layout of signoff-5, rounded up
    :header-rows: 1
    :widths: 40 20 20
 
@@ -174,12 +174,12 @@ netlist, parasitics and SDC views.
      - FF (ps)
    * - setup at the inputs
      - 35
-     - 23
+     - 22
    * - hold at the inputs
-     - 19
-     - 10
+     - 18
+     - 9
    * - hold at the outputs
-     - 41
+     - 42
      - 26
 
 The Liberty views time the functional mode only, with ``scan_en`` held at 0.

@@ -1,10 +1,11 @@
 views-2: hand-off views checked against the keep-out and flat timing
 ====================================================================
 
-The view script and the three checks of commit 61d52de were run on copies of the signoff-3 layout
-(the final database, netlist, parasitics and flow constraints, and sign-off's timing folders of
-that layout), because the flow's own folder was being rebuilt at the time. The views were written
-to ``build/views_dev/views`` with the platform's run target, as ``make views`` does::
+The view script and the three checks of commit 61d52de were first tried on copies of the
+signoff-3 layout (the final database, netlist, parasitics and flow constraints, and sign-off's
+timing folders of that layout), because ``make signoff`` was rebuilding the flow's folder at the
+time. The views were written to ``build/views_dev/views`` with the platform's run target, as
+``make views`` does::
 
    make -f $FLOW_HOME/Makefile DESIGN_CONFIG=.../config.mk WORK_HOME=build/views_dev/work \
      CORNERS=slow VIEWS_DIR=... VIEWS_WORK=... RUN_SCRIPT=flow/views.tcl run
@@ -13,6 +14,10 @@ to ``build/views_dev/views`` with the platform's run target, as ``make views`` d
    ... RUN_SCRIPT=scripts/check_views.tcl run
    scripts/view_power.tcl build/views_dev/views .../6_final.v .../6_final.spef \
      build/own_checks/activity build/own_checks/power
+
+Once that rebuild had ended in the layout of `signoff-5 <signoff-5.rst>`_, ``make views`` ran
+with the same scripts (checkout at 07a23df) and wrote ``build/views/``. Every check passed, and
+the figures below come from that run unless they name signoff-3.
 
 Abstract
 --------
@@ -33,9 +38,9 @@ The new check reads the LEF and failed on it::
    check_abstract: FAIL, 15 faults, 307 pins, 15 obstruction rectangles, keep-out x 115.266 to 139.266, y 183.900 to 207.900 um
 
 The view script now cuts the square out of every obstruction, which leaves two rectangles a layer
-and every pin as it was. The check passes, and each of four edited copies failed as it should (a
-result pin moved into the square, ``res_data[5]`` moved to the west edge, ``cur_type[1]`` removed,
-and a ``SPACING`` statement that the check does not read)::
+and every pin as it was. The check passes on both layouts, and each of four edited copies failed
+as it should (a result pin moved into the square, ``res_data[5]`` moved to the west edge,
+``cur_type[1]`` removed, and a ``SPACING`` statement that the check does not read)::
 
    LAYER M9 ;
     RECT  0 1.04 115.266 207.9 ;
@@ -46,11 +51,12 @@ and a ``SPACING`` statement that the check does not read)::
 Liberty views
 -------------
 
-Each view was timed in a one-instance top that reads the view, the abstract and the block's
+Each view is timed in a one-instance top that reads the view, the abstract and the block's
 functional SDC view, with the port budgets moved to the early and late arrival of the block's
-reference register. Flat timing of the netlist, parasitics and the same SDC view gives, at every
-interface, the slack that sign-off wrote for this layout. Three causes put the views of views-1
-off flat timing, and each was measured by writing the SS view with one change.
+reference register. Flat timing of the netlist, parasitics and the same SDC view gives the slack
+that sign-off wrote for each interface in ``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv``,
+within 0.001 ps in all 44 figures on both layouts. Three causes put the views of views-1 off flat
+timing, and each was measured on signoff-3 by writing the SS view with one change.
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +73,12 @@ off flat timing, and each was measured by writing the SS view with one change.
      - the clock tree 14 ps faster
 
 The view script now clears every driving cell and gives each input the slew that
-``BUFx4_ASAP7_75t_R`` gives it in sign-off (55.0 to 57.1 ps rising on ``clk`` at SS, 25.7 to
-26.7 ps at FF). The corner was already loaded alone in each session. Removing the derates from the
+``BUFx4_ASAP7_75t_R`` gives it in sign-off (55.4 to 57.6 ps rising on ``clk`` at SS, 25.8 to
+26.8 ps at FF). The corner was already loaded alone in each session. Removing the derates from the
 constraints left the view unchanged to the last digit, because ``write_timing_model`` sets them
 aside.
 
-.. list-table:: Largest difference of the one-instance top to flat timing, both without derates (ps)
+.. list-table:: Largest difference of the one-instance top to flat timing on signoff-3, both without derates (ps)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -108,65 +114,63 @@ latest clock-to-output arrival alone.
 
 With the block's 5% derate in both, the views read better than sign-off at the inputs and at the
 outputs' hold. The derate on the block's instance reaches the clock-to-output arcs, so setup at
-the outputs stays within 4.5 ps, but the views hold no derate of their own for the paths inside
-the block. The integration notes give these differences as margins. In the table, flat is
-sign-off's slack, view is the one-instance top with the derate, and the columns marked nom are the
-same without derates (slack in ps, from ``build/views_dev/views.check/timing.txt``).
+the outputs stays within 5 ps, but the views hold no derate of their own for the paths inside the
+block. The integration notes give these differences as margins. In the table, flat is sign-off's
+slack, view is the one-instance top with the derate, and the columns marked nom are the same
+without derates (slack in ps, from ``build/views_work/timing.txt``). On signoff-3 the differences
+were within 2.2 ps of these, and within 0.9 ps without derates.
 
 ======  =====  ===  =====  ======  ======  =====  ========  ========  ========
 corner  ports  dir  check    flat    view   diff  flat_nom  view_nom  diff_nom
 ======  =====  ===  =====  ======  ======  =====  ========  ========  ========
-SS      cur    in   setup  185.96  220.65  34.68    232.59    237.67      5.07
-SS      cur    out  setup  279.45  275.46  -3.99    291.71    287.91     -3.80
-SS      cur    in   hold    42.73   60.38  17.64     80.68     76.67     -4.01
-SS      cur    out  hold   197.90  235.82  37.92    208.74    248.66     39.92
-SS      ref    in   setup  223.09  256.47  33.38    268.43    273.50      5.07
-SS      ref    out  setup  326.55  322.39  -4.16    336.58    332.61     -3.96
-SS      ref    in   hold    40.67   57.79  17.12     78.10     74.08     -4.02
-SS      ref    out  hold   162.93  192.02  29.09    171.92    202.54     30.62
-SS      state  in   setup   75.99  110.88  34.89    122.88    127.92      5.05
-SS      state  out  setup  185.28  181.68  -3.60    197.55    194.13     -3.43
-SS      state  in   hold    63.86   82.30  18.44    102.60     98.59     -4.00
-SS      state  out  hold   187.69  228.68  40.99    197.99    241.14     43.14
-SS      res    in   setup   84.85  118.04  33.19    129.75    135.10      5.35
-SS      res    out  setup  288.02  283.49  -4.53    297.59    293.27     -4.31
-SS      res    in   hold    58.25   76.42  18.17     96.70     92.76     -3.94
-SS      res    out  hold    86.33  106.44  20.11     91.29    112.46     21.17
-SS      reset  in   setup  245.27  272.09  26.82    284.07    289.12      5.05
-SS      reset  in   hold    46.24   63.66  17.42     83.95     79.96     -3.99
-SS      scan   in   setup  128.49  162.95  34.46    174.56    179.98      5.42
-SS      scan   out  setup  246.33  241.93  -4.40    255.69    251.51     -4.19
-SS      scan   in   hold    54.28   68.93  14.65     89.61     85.22     -4.39
-SS      scan   out  hold    91.77  112.14  20.36     97.02    118.46     21.43
-FF      cur    in   setup  347.97  368.76  20.79    374.50    378.48      3.98
-FF      cur    out  setup  392.83  389.33  -3.50    399.70    396.36     -3.34
-FF      cur    in   hold     9.17   17.69   8.52     30.75     27.08     -3.67
-FF      cur    out  hold   106.33  129.14  22.80    112.35    136.36     24.00
-FF      ref    in   setup  354.02  374.93  20.92    380.67    384.66      3.98
-FF      ref    out  setup  425.28  421.63  -3.65    430.60    427.13     -3.48
-FF      ref    in   hold    12.96   21.79   8.83     34.52     31.26     -3.27
-FF      ref    out  hold    85.10  102.07  16.97     90.00    107.86     17.86
-FF      state  in   setup  215.03  237.55  22.52    243.32    247.28      3.96
-FF      state  out  setup  305.96  302.81  -3.15    312.48    309.48     -3.00
-FF      state  in   hold    16.61   25.50   8.89     38.55     34.89     -3.66
-FF      state  out  hold    99.06  124.09  25.03    104.69    131.04     26.35
-FF      res    in   setup  229.15  250.37  21.22    256.50    260.11      3.61
-FF      res    out  setup  388.42  384.87  -3.55    393.21    389.83     -3.38
-FF      res    in   hold    18.54   27.64   9.10     40.67     37.05     -3.61
-FF      res    out  hold    35.71   45.94  10.22     38.01     48.78     10.76
-FF      reset  in   setup  345.67  361.78  16.11    367.54    371.50      3.96
-FF      reset  in   hold    12.77   21.26   8.49     34.32     30.66     -3.66
-FF      scan   in   setup  306.24  326.01  19.77    332.05    335.73      3.68
-FF      scan   out  setup  325.07  322.04  -3.03    330.68    327.80     -2.88
-FF      scan   in   hold    17.89   25.91   8.02     38.52     35.30     -3.22
-FF      scan   out  hold    41.01   52.02  11.01     43.59     55.18     11.58
+SS      cur    in   setup  184.22  219.17  34.95    230.68    236.24      5.57
+SS      cur    out  setup  282.87  278.33  -4.55    294.97    290.64     -4.33
+SS      cur    in   hold    44.16   61.26  17.09     82.16     77.61     -4.54
+SS      cur    out  hold   194.42  232.77  38.35    205.07    245.44     40.37
+SS      ref    in   setup  222.67  256.78  34.11    268.29    273.86      5.57
+SS      ref    out  setup  323.90  319.19  -4.71    334.05    329.56     -4.49
+SS      ref    in   hold    36.35   52.87  16.52     73.78     69.24     -4.55
+SS      ref    out  hold   165.18  194.50  29.32    174.29    205.16     30.87
+SS      state  in   setup  125.24  157.93  32.69    169.60    175.10      5.50
+SS      state  out  setup  180.84  176.66  -4.18    193.32    189.35     -3.98
+SS      state  in   hold    40.93   57.77  16.84     78.69     74.21     -4.48
+SS      state  out  hold   191.63  233.20  41.57    202.13    245.89     43.76
+SS      res    in   setup   79.97  113.84  33.87    125.10    130.95      5.85
+SS      res    out  setup  286.82  281.82  -5.00    296.45    291.69     -4.76
+SS      res    in   hold    58.21   75.92  17.72     96.80     92.33     -4.47
+SS      res    out  hold    86.73  107.25  20.52     91.71    113.32     21.60
+SS      reset  in   setup  245.82  273.28  27.46    284.81    290.36      5.55
+SS      reset  in   hold    45.79   62.82  17.03     83.71     79.19     -4.52
+SS      scan   in   setup  155.35  189.13  33.79    200.30    206.21      5.91
+SS      scan   out  setup  270.67  265.69  -4.98    278.88    274.13     -4.75
+SS      scan   in   hold    31.36   45.40  14.04     66.60     61.76     -4.84
+SS      scan   out  hold    94.00  114.49  20.49     99.37    120.94     21.57
+FF      cur    in   setup  357.60  378.10  20.49    383.51    387.86      4.35
+FF      cur    out  setup  395.01  391.09  -3.92    401.77    398.04     -3.73
+FF      cur    in   hold     8.85   17.01   8.16     30.39     26.44     -3.95
+FF      cur    out  hold   104.71  127.84  23.13    110.64    134.99     24.35
+FF      ref    in   setup  352.89  374.34  21.45    379.76    384.11      4.35
+FF      ref    out  setup  424.32  420.26  -4.07    429.69    425.82     -3.87
+FF      ref    in   hold    10.07   18.14   8.07     31.63     27.57     -4.06
+FF      ref    out  hold    86.39  103.64  17.25     91.35    109.51     18.16
+FF      state  in   setup  253.68  274.66  20.98    280.18    284.47      4.29
+FF      state  out  setup  303.23  299.64  -3.59    309.89    306.47     -3.42
+FF      state  in   hold    12.28   20.50   8.21     34.00     29.97     -4.03
+FF      state  out  hold   101.73  127.33  25.60    107.51    134.45     26.94
+FF      res    in   setup  224.11  245.71  21.60    251.72    255.49      3.78
+FF      res    out  setup  387.70  383.73  -3.97    392.53    388.75     -3.78
+FF      res    in   hold    18.39   27.14   8.75     40.59     36.58     -4.01
+FF      res    out  hold    35.95   46.44  10.49     38.26     49.30     11.04
+FF      reset  in   setup  345.77  362.33  16.56    367.77    372.10      4.33
+FF      reset  in   hold    12.10   20.28   8.18     33.76     29.71     -4.05
+FF      scan   in   setup  318.86  338.33  19.46    344.26    348.10      3.84
+FF      scan   out  setup  354.11  350.20  -3.91    358.35    354.62     -3.73
+FF      scan   in   hold     6.00   13.30   7.29     26.12     22.72     -3.40
+FF      scan   out  hold    44.70   55.36  10.66     47.47     58.70     11.22
 ======  =====  ===  =====  ======  ======  =====  ========  ========  ========
 
-The flat column equals the worst slack that sign-off wrote for each interface in
-``timing/func/SS/sta.tsv`` and ``timing/func/FF/sta.tsv`` of this layout, within 0.001 ps in all
-44 figures (SS worst setup +72.04 ps, FF worst hold +9.17 ps). The budgets' reference register arrives at
-286.7 ps early and 332.1 ps late at SS, 168.1 and 192.7 ps at FF, with the mean register arrival
-at 309.4 and 180.4 ps.
+The budgets' reference register arrives at 287.9 ps early and 333.2 ps late at SS, 168.8 and
+193.7 ps at FF, with the mean register arrival at 310.6 and 181.2 ps.
 
 Constraints
 -----------
@@ -179,21 +183,20 @@ without a warning. A copy with ``res_ready`` misspelt failed::
 Power
 -----
 
-``make views`` now puts the summary beside the other views. It was written from the power and
-activity files that ``make power-summary`` left for this layout::
+``make views`` now puts ``baffin_jnd_power.txt`` beside the other views, from the power that
+``make power-summary`` computed again in the same run on the activity of the signoff-5 netlist::
 
    load     window_ns      annotated  total_mW  std_cell_mW  clock_mW  macro_mW std_cell_ratio   total_ratio
-   full     683-72657         100.0%   39.005*      29.441*     9.240    9.564*        100.0%*        100.0%*
-   quarter  643-14057         100.0%   11.711*       8.885*     3.552    2.826*         30.2%*         30.0%*
-   idle     850-18857         100.0%    3.755*       2.594*     1.637    1.160*          8.8%*          9.6%*
+   full     683-72657         100.0%   38.296*      28.732*     9.244    9.564*        100.0%*        100.0%*
+   quarter  643-14057         100.0%   11.568*       8.743*     3.556    2.826*         30.4%*         30.2%*
+   idle     850-18857         100.0%    3.757*       2.597*     1.641    1.160*          9.0%*          9.8%*
 
-It failed as it should when given another netlist than the view's, a folder without the power
-files, and a power file older than its activity.
+The summary script failed as it should when given another netlist than the view's, a folder
+without the power files, and a power file older than its activity.
 
 Not run or not checked
 ----------------------
 
-``make views`` itself has not run with these scripts, since ``make signoff`` was rebuilding the
-flow's folder. The GDS view is a copy of the flow's final GDS, which sign-off checks, and no view
-check reads it. The Liberty views time the functional mode only, and the abstract check does not
-judge pin layers or the obstructions outside the square.
+The GDS view is a copy of the flow's final GDS, which sign-off checks, and no view check reads it.
+The Liberty views time the functional mode only, and the abstract check does not judge pin layers
+or the obstructions outside the square.
