@@ -130,6 +130,15 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
      - not run
+   * - `views-2 <views-2.rst>`_
+     - ``make views`` with the abstract, SDC, Liberty and power checks, on the signoff-3 layout
+       and then on the signoff-5 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%

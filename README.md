@@ -72,8 +72,8 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 - The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
   signoff-3 and signoff-5 it had nothing to do, and its router call routes the whole block again.
 - The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
-  macros; on signoff-3 the leads were 36.1 to 54.0 ps at SS, six of nine more than 5 ps short of
-  50 ps (`make macro-lead`); it was not run on signoff-5.
+  macros; on signoff-5 the leads are 33.1 to 52.7 ps at SS, six of nine more than 5 ps short of
+  50 ps (`make macro-lead`, a figure, not a check).
 - The input slices take at most two words in three cycles; resynchronisation repeats without end
   if the streams are kept two pictures apart; `scan_en` may change only in a 5 ns cycle, and its
   change within a 941 ps cycle is not timed (integration notes, section Scan test).
