@@ -213,6 +213,26 @@ block's mean register arrival and a partner's registers comes out of that
 partner's share of the budget. The block's own allowance for uncertainty is
 28 ps for setup and 8 ps for hold.
 
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - corner
+     - conditions
+     - used for
+   * - SS
+     - 0.63 V, 100 C
+     - setup sign-off at 941 ps, hold, slow Liberty view
+   * - TT
+     - 0.70 V, 25 C
+     - hold, clock slew limit, power and IR drop
+   * - FF
+     - 0.77 V, 0 C
+     - hold, fast Liberty view
+
+One set of RC rules serves every corner. The SRAM macros have a typical view
+only, which every corner uses with a 10% derate.
+
 Hold inside the block has 3.0 ps of slack at FF after that allowance (run
 signoff-5), on a scan hop between two leaves of the block's tree. Flat timing
 of a whole chip can read such paths a few ps worse than the block alone, for
