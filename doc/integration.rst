@@ -355,12 +355,18 @@ Open items
   open.
 * The power and IR figures, and the timing of paths through the macros, rest
   on the kit's typical-only SRAM views and are estimates.
+* Hold inside the block keeps 3.0 ps at FF (section Clocking), and the
+  Liberty views carry no derate of their own, so the chip keeps the margins of
+  section Timing views or times the block's interfaces flat.
+* A change of ``scan_en`` within a 941 ps cycle is not timed (section Scan
+  test).
 
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit 81b984b, which ties off the zero fields of the
-result word. A later change to the RTL needs a reason from a sign-off report,
-a review finding or a failing test, and is named with that reason in its
-commit message.
+result word. Commit 16edff8 added assertions alone, which synthesis drops. A
+later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and is named with that reason in its commit
+message.
