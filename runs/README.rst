@@ -139,6 +139,14 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
      - not run
+   * - `drc-windows-1 <drc-windows-1.rst>`_
+     - eight more DRC draws (``--only drc --seed 5`` to ``12``) on the signoff-5 layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 181 of 294 windows
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%
