@@ -493,10 +493,10 @@ picture numbers in their headers. The interface document gives the rules.
 Scan
 ====
 
-Every flop is scanned. The floorplan step removes the 86 flops of the first
-synthesis that drive nothing, and a flow script then replaces the other 8,088
+Every flop is scanned. The floorplan step removes the 86 flops of the
+synthesis that drive nothing, and a flow script then replaces the other 8,068
 with SDFH flops of the same drive and threshold voltage. After global
-placement a second script stitches them into 16 chains of 505 and 506 flops.
+placement a second script stitches them into 16 chains of 504 and 505 flops.
 The flops are sorted south to north and cut into one band for each chain, and
 a chain runs east through the lower half of its band and back west through
 the upper half, from ``scan_in`` to ``scan_out`` on the west edge. Once the
@@ -518,7 +518,7 @@ port budget of 2.0 ns, so the shift mode covers the shift paths, the change of
 ``scan_en`` at every scan flop and clock gate, and the capture cycle at 5 ns.
 The flow also frees ``scan_en``, so that the scan paths get hold repair, and
 gives its paths two cycles of 941 ps, so that repair does not build the enable
-tree of 8,088 loads for one cycle. The 5 ns timing of the shift mode is what
+tree of more than 8,000 loads for one cycle. The 5 ns timing of the shift mode is what
 justifies those two cycles. The integration notes, section Scan test, give the
 rule that this places on the tester.
 

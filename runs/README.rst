@@ -147,6 +147,31 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - 0 in 181 of 294 windows
      - not run
+   * - `signoff-6 <release-1.rst>`_
+     - ``make signoff`` in a clean clone of 3998eed, stopped in detailed routing
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - not run
+   * - `signoff-7 <release-1.rst>`_
+     - ``make signoff`` in a clean clone of ``v1.0`` (04c8835), SIGNOFF PASS, same databases as
+       signoff-5
+     - +72.6
+     - 0
+     - +3.0 (FF)
+     - none
+     - 0
+     - 7,091 (57.7%)
+   * - `release-1 <release-1.rst>`_
+     - ``signoff run --release`` on the signoff-7 clone
+     - +72.6
+     - 0
+     - +3.0 (FF)
+     - none
+     - 0
+     - 7,091 (57.7%)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``); the record check holds later runs within 2%

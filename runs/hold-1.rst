@@ -9,7 +9,8 @@ each corner, with ``scan_en`` free as in the flow. It finds every endpoint behin
 its worst hold path and the delay of the hold buffers on that path, so that the slack without them
 can be estimated. Its worst slacks equal sign-off's (+9.2 ps at FF in signoff-3). A first pass on
 the flow's hierarchical database read clock nets without their parasitics and was 10 to 17 ps off;
-it was not used.
+it was not used. The script stops with an error on a database without hold buffers (the placed
+database, ``hold_classes: no hold buffer in ...3_place.odb``) and on a missing file.
 
 .. list-table:: Endpoints behind hold buffers (slack in ps: median, and the median without the
    buffers, with the number of endpoints that would then miss in brackets)

@@ -17,12 +17,17 @@ northeast corner.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. The block is **signed off** at 941 ps: the whole sign-off
-command ended in SIGNOFF PASS (28 checks passed, none pending) on the layout that `make signoff`
-builds. Run signoff-5 built it at commit 872ba06, and a sign-off run on it with `--record` wrote
-`runs/signoff.csv` and ended in SIGNOFF PASS. The locked limits carry the outline goal (die area at
-most 29,000 um2), which passes at 28,953 um2. The pending list `signoff/pending` is empty. Figures
-below come from signoff-5 unless the run column names another.
+Release 1.0 is commit 04c8835 (tag `v1.0`). The block is **signed off** at 941 ps: the whole
+sign-off command ends in SIGNOFF PASS (29 checks passed, none pending) on the layout that
+`make signoff` builds. Run signoff-5 built that layout at commit 872ba06, and a sign-off run on it
+with `--record` wrote `runs/signoff.csv`. Run signoff-7 then ran `make signoff` in a clean clone of
+`v1.0` with an empty home folder: every stage gave the database of signoff-5, the sign-off command
+ended in SIGNOFF PASS with the lock and record checks holding, and the own checks passed. The
+release run, `signoff run signoff/baffin_jnd.toml --release` on that clone, also ended in SIGNOFF PASS (run
+release-1). The locked limits carry the outline goal (die area at most 29,000 um2), which passes at
+28,953 um2. The pending list `signoff/pending` is empty. Figures below come from signoff-5, and
+signoff-7 gave the same, unless the run column names another. Commits after `v1.0` change documents and run
+records only.
 
 RTL freeze: the RTL is frozen at commit 81b984b, which ties off the result word's zero fields.
 Commit 16edff8 added assertions only, which synthesis drops. A later RTL change needs a reason
@@ -106,9 +111,9 @@ macro or an unconnected supply), runs `signoff run --early` on the placed databa
 placed design to the floorplan and scan rules. `.ci/run` installs what it needs and calls it.
 
 `make signoff` builds the block from a clean checkout to GDS, then runs the whole sign-off command
-and the project's own checks; in signoff-2 synthesis to GDS took 64 minutes on eight threads, the
-sign-off command 8 and the own checks about 15; in a clean clone (signoff-4) the whole target took
-88 minutes. After a change that moves the main figures, run
+and the project's own checks, on eight threads. In signoff-5 synthesis to GDS took 65 minutes,
+the sign-off command 7 and the own checks 16; in a clean clone of `v1.0` (signoff-7) the
+whole target took 63 minutes. After a change that moves the main figures, run
 `signoff run signoff/baffin_jnd.toml --record` and commit `runs/signoff.csv`. `make views` writes
 the hand-off views (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the per-load power
 summary) to `build/views/` and checks them: the abstract against the netlist and the monitor
