@@ -140,12 +140,12 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
    * - `drc-windows-1 <drc-windows-1.rst>`_
-     - eight more DRC draws (``--only drc --seed 5`` to ``12``) on the signoff-5 layout
+     - sixteen more DRC draws (``--only drc --seed 5`` to ``20``) on the signoff-5 layout
      - not run
      - not run
      - not run
      - not run
-     - 0 in 181 of 294 windows
+     - 0 in 206 of 294 windows
      - not run
    * - `signoff-6 <release-1.rst>`_
      - ``make signoff`` in a clean clone of 3998eed, stopped in detailed routing

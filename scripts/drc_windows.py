@@ -4,8 +4,9 @@
 usage: drc_windows.py DEF MACRO_LEF... -- DRC_FOLDER...
 
 Each DRC folder holds the window*.gds clips of one draw. A clip is placed on the die's grid of
-14 x 21 windows (294) by the centres of its layers' boxes, each layer weighted by its shape
-count: the few top-metal straps that the clip leaves whole span several windows. Windows never drawn are
+14 x 21 windows (294) by the centre of the box around its clipped layers, those whose shapes span
+less than 12 um: a window with its halo is about 11.2 um wide, and the top-metal straps that the
+clip leaves whole span several windows. Windows never drawn are
 listed with what covers them (a macro, the monitor keep-out, or neither).
 """
 import re
@@ -17,6 +18,7 @@ import klayout.db as kdb
 COLUMNS = 14
 ROWS = 21
 KEEPOUT_UM = 24.0
+CLIPPED_UM = 12.0
 
 
 def fail(message):
@@ -59,17 +61,19 @@ def window_index(gds_path, die_box):
     top = layout.top_cell()
     width = (die_box[2] - die_box[0]) / COLUMNS
     height = (die_box[3] - die_box[1]) / ROWS
-    votes = {}
+    box = None
     for layer in layout.layer_indexes():
         region = kdb.Region(top.begin_shapes_rec(layer))
         if region.is_empty():
             continue
-        centre = region.bbox().to_dtype(layout.dbu).center()
-        place = (int((centre.x - die_box[0]) // width), int((centre.y - die_box[1]) // height))
-        votes[place] = votes.get(place, 0) + region.count()
-    if not votes:
-        fail(f"{gds_path} holds no shape to place it by")
-    column, row = max(votes, key=votes.get)
+        layer_box = region.bbox().to_dtype(layout.dbu)
+        if layer_box.width() > CLIPPED_UM or layer_box.height() > CLIPPED_UM:
+            continue
+        box = layer_box if box is None else box + layer_box
+    if box is None:
+        fail(f"{gds_path} holds no clipped layer to place it by")
+    column = int((box.center().x - die_box[0]) // width)
+    row = int((box.center().y - die_box[1]) // height)
     if not (0 <= column < COLUMNS and 0 <= row < ROWS):
         fail(f"{gds_path} lies outside the die")
     return column, row

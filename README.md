@@ -55,7 +55,7 @@ from a report, a review finding or a failing test.
 | die area | at most 29,000 um2 (goal) | 28,953 um2 (139.27 x 207.90 um) | signoff-5 |
 | placed cells | about 50,000 | 48,539 and 9 macros (2,315 hold buffers) | signoff-5 |
 | utilization | 54% at the start | 57.7% final | signoff-5 |
-| routing and DRC | no marker | none (59 windows a draw; nine draws covered 181 of 294 windows) | signoff-5, drc-windows-1 |
+| routing and DRC | no marker | none (59 windows a draw; seventeen draws covered 206 of 294 windows) | signoff-5, drc-windows-1 |
 
 Power, IR and the macros' timing rest on the typical-only SRAM views and are estimates. The power
 ratios are the own power summary's, on the final netlist with the flow's extracted parasitics at
@@ -72,9 +72,9 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 - Hold at FF is +3.0 ps, on a scan hop between two leaves of the tree, where signoff-3 kept
   9.2 ps. A chip whose flat timing reads hold inside the block a few ps worse than the block alone
   must keep its own margin on these paths (integration notes, section Timing views).
-- The DRC deck runs on a draw of 59 of the die's 294 windows. Nine draws on the released layout
-  passed and covered 181 windows together; 113 were never drawn, 66 of them over macros, 4 in
-  the monitor keep-out and 43 in the outer strips of standard-cell rows (run drc-windows-1).
+- The DRC deck runs on a draw of 59 of the die's 294 windows. Seventeen draws on the released
+  layout passed and covered 206 windows together; 88 were never drawn, 56 of them over macros, 4
+  in the monitor keep-out and 28 in the outer strips of standard-cell rows (run drc-windows-1).
 - The routing ECO stage (`flow/route_eco.tcl`) has not yet mended a marker in a full run: in
   signoff-3 and signoff-5 it had nothing to do, and its router call routes the whole block again.
 - The macro clock gates are tapped for a lead of about 50 ps over the registers that drive their
