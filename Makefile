@@ -82,3 +82,4 @@ cases:
 	python3 model/make_cases.py
 include flow/backend_targets.mk
 include eco/eco.mk
+include fast/fast.mk
