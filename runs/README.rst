@@ -215,6 +215,14 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
      - not run
+   * - `fast-mutants-1 <fast-mutants-1.rst>`_
+     - 1.2 GHz grade RTL with its clock-gate assertions: the default mutant draw, seeds 2 and 3, four planted copies
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
