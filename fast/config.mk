@@ -10,3 +10,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # clock tree and repair
 export BACKEND_SDC = $(GRADE_DIR)/func.sdc
+
+# The macro clock gates are tapped for a lead of 58 ps at the tree step, within 3 ps. At 941 ps
+# taps set for 50 ps within 8 ps gave leads of 33 to 53 ps on the routed block (run signoff-5),
+# 8 ps short on average.
+export MACRO_LEAD = 58
+export MACRO_TAP_PASSES = 3
+export MACRO_TAP_TOLERANCE = 3
+export CTS_REPORT_TCL = $(GRADE_DIR)/tree_report.tcl

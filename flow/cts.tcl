@@ -92,7 +92,9 @@ proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set macro_lead 50
+set macro_lead [expr {[info exists ::env(MACRO_LEAD)] ? $::env(MACRO_LEAD) : 50}]
+set tap_passes [expr {[info exists ::env(MACRO_TAP_PASSES)] ? $::env(MACRO_TAP_PASSES) : 2}]
+set tap_tolerance [expr {[info exists ::env(MACRO_TAP_TOLERANCE)] ? $::env(MACRO_TAP_TOLERANCE) : 8}]
 set gates {}
 foreach inst [$block getInsts] {
   set gated [$inst findITerm GCLK]
@@ -106,7 +108,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-foreach pass {1 2} {
+for {set pass 1} {$pass <= $tap_passes} {incr pass} {
   foreach gate $gates {
     lassign $gate inst load
     set macro [get_cells [[$load getInst] getName]]
@@ -122,13 +124,13 @@ foreach pass {1 2} {
     set register_arrival [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
     set clock_iterm [$inst findITerm CLK]
 
-    # the first pass guesses the gate's own delay, the second measures it
+    # the first pass guesses the gate's own delay, the later ones measure it
     if {$pass == 1} {
       set gate_delay 25.0
       set target [expr {$register_arrival - $macro_lead - $gate_delay}]
     } else {
       set error [expr {[get_property $macro_clock arrival_max_rise] - ($register_arrival - $macro_lead)}]
-      if {abs($error) < 8} {
+      if {abs($error) < $tap_tolerance} {
         continue
       }
       set target [expr {[get_property [pin_of $clock_iterm] arrival_max_rise] - $error}]
@@ -172,6 +174,11 @@ foreach gate $gates {
   utl::info FLW 944 [format "%s clock at %.1f ps slow, %.1f ps fast, tapped from %s" \
     [get_full_name $macro_clock] [get_property $macro_clock arrival_max_rise] \
     [get_property $macro_clock arrival_min_rise] [[[$inst findITerm CLK] getNet] getName]]
+}
+
+# optional report of the built tree
+if {[info exists ::env(CTS_REPORT_TCL)]} {
+  source $::env(CTS_REPORT_TCL)
 }
 
 # The port budgets count from the mean arrival of the registers, which the macros do not move,

@@ -42,6 +42,28 @@ start = "$released/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "the grade drops in for release 1.1, in the same place in the chip: the same outline and the same pins in the same order on the same edges"
 
+# The mutants check drops assertions, so the four clock-gate mutants that the extra draws of
+# release 1.1 left alive are planted here, where the bench runs with the grade's assertions.
+[[fault]]
+name = "row_gate_ignores_segment"
+build = "sed -i 's/gate_open <= select_valid | segment_valid;/gate_open <= select_valid;/' build/fast/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
+[[fault]]
+name = "row_gate_open_in_reset"
+build = "sed -i \"s/gate_open <= 1'b0;/gate_open <= 1'b1;/\" build/fast/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
+[[fault]]
+name = "row_gate_always_open"
+build = "sed -i \"s/gate_open <= select_valid | segment_valid;/gate_open <= 1'b1;/\" build/fast/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
+[[fault]]
+name = "work_gate_always_open"
+build = "sed -i \"s/work_enable <= phase_next != IDLE;/work_enable <= 1'b1;/\" build/fast/src/rtl/jnd_masking_filter.sv"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 mode = "func"
