@@ -64,6 +64,17 @@ name = "work_gate_always_open"
 build = "sed -i \"s/work_enable <= phase_next != IDLE;/work_enable <= 1'b1;/\" build/fast/src/rtl/jnd_masking_filter.sv"
 fails = "bench"
 
+# the grade's two timing changes, each made to register the wrong words
+[[fault]]
+name = "stale_number_difference"
+build = "sed -i \"s/2'b01: ref_minus_cur <= ref_number - cur_entry;/2'b01: ref_minus_cur <= ref_number - cur_number;/\" build/fast/src/rtl/jnd_picture_sync.sv"
+fails = "bench"
+
+[[fault]]
+name = "range_mask_held_between_groups"
+build = "sed -i 's/      outside\\[e\\] <= ~(dx_inside \\& dy_inside);/      if (sad_valid) outside[e] <= ~(dx_inside \\& dy_inside);/' build/fast/src/rtl/jnd_min_select.sv"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 mode = "func"
