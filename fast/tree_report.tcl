@@ -45,7 +45,7 @@ foreach cell [lsort -unique $port_cells] {
     set worst_cell $cell
   }
 }
-utl::info FLW 951 [format "%d port registers, mean arrival of %d registers %.1f ps, worst offset %+.1f ps at %s, %d beyond %.0f ps, bound %.1f ps" \
+utl::info FLW 946 [format "%d port registers, mean arrival of %d registers %.1f ps, worst offset %+.1f ps at %s, %d beyond %.0f ps, bound %.1f ps" \
   [llength [lsort -unique $port_cells]] [dict size $arrivals] $mean $worst $worst_cell $outside_aim $port_aim $port_bound]
 
 # macro leads over the registers that drive each macro, at SS
@@ -59,6 +59,6 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
   }
   set register_arrival [expr {[tcl::mathop::+ {*}$drivers] / [llength $drivers]}]
   set macro_arrival [get_property [get_pins [get_full_name $macro]/clk] arrival_max_rise]
-  utl::info FLW 953 [format "%s lead %.1f ps over %d driving registers" [get_full_name $macro] \
+  utl::info FLW 947 [format "%s lead %.1f ps over %d driving registers" [get_full_name $macro] \
     [expr {$register_arrival - $macro_arrival}] [llength $drivers]]
 }
