@@ -8,6 +8,9 @@ export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import j
 export SDC_FILE = $(GRADE_DIR)/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 833
 
+# floorplan
+export PDN_TCL = $(GRADE_DIR)/pdn.tcl
+
 # clock tree and repair
 export BACKEND_SDC = $(GRADE_DIR)/func.sdc
 
