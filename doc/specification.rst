@@ -875,3 +875,439 @@ and LVS. The project's own scripts cover the rest.
    * - SLVT cells
      - at most 25% of cells
      - SLVT share
+
+
+1.2 GHz grade
+=============
+
+A second speed grade of the block serves 2160p72, three times 24 pictures a
+second. The decimated picture holds 240 x 135 = 32,400 blocks, and 72
+pictures a second need 2,332,800 blocks a second, which at 512 cycles a block
+needs 1.194 GHz. The grade runs at 1.2 GHz, a period of 833 ps at SS (0.63 V,
+100 C), and that leaves 514 cycles a block. It has the function, the ports and
+the throughput of release 1.1 and takes the same place in the chip: the same
+outline (139.27 x 207.90 um), the same pins in the same order on the same
+edges, and the same monitor keep-out.
+
+The grade is built from a copy of the release 1.1 sources with patches,
+constraints and flow settings of its own. The release 1.0 and 1.1 flows read
+none of these files and still build with the stage checksums of their
+sign-off runs.
+
+.. list-table:: Grade files
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``fast/*.patch``
+     - RTL patches, applied in name order to the release 1.1 copy by
+       ``make fast-src``, which writes ``build/fast/src``
+   * - ``fast/func.sdc``, ``fast/shift.sdc``
+     - constraints of the functional mode at 833 ps and of the shift mode
+   * - ``fast/config.mk``
+     - the release flow settings with the grade's sources, constraints, grid
+       and macro clock taps
+   * - ``fast/fast.mk``
+     - make stages ``fast-synth`` to ``fast-final``, with results in
+       ``build/fast/flow/results/asap7/baffin_jnd/fast``
+   * - ``signoff/baffin_jnd_fast.toml``
+     - sign-off configuration of the level ``baffin_jnd_fast``, including the
+       locked ``signoff/baffin_jnd_fast.limits.toml``
+
+The top module is still ``baffin_jnd`` with ``NUM_ENGINES`` = 16.
+
+Clock and port budgets
+----------------------
+
+The functional clock ``clk`` has a period of 833 ps, with 28 ps of setup and
+8 ps of hold uncertainty as before, and the shift clock stays at 5 ns. The
+derates are those of release 1.0: 5% on cells and nets, and 10% on the
+macros' typical-only views.
+
+The external delays of the ports are the specification's, unchanged, because
+the neighbours of the block and the wires to them stay where they are. The
+block's own share of each port path is therefore 108 ps shorter than at
+941 ps (the design review, G-1). The share below is the period less the setup
+uncertainty and the external delay. It is counted from the mean clock arrival
+of the registers (``at_mean_arrival`` in the constraints), and the derates,
+the register's setup time and its clock's offset from the mean come off it.
+
+.. list-table:: Port budgets, functional mode
+   :header-rows: 1
+   :widths: 18 32 16 17 17
+
+   * - interface
+     - ports
+     - external delay (ps)
+     - block share at 941 ps (ps)
+     - block share at 833 ps (ps)
+   * - current
+     - ``cur_*``
+     - 376
+     - 537
+     - 429
+   * - reference
+     - ``ref_*``
+     - 376
+     - 537
+     - 429
+   * - state in
+     - ``state_*``
+     - 470
+     - 443
+     - 335
+   * - results
+     - ``res_*``
+     - 424
+     - 489
+     - 381
+   * - reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 470
+     - 443
+     - 335
+
+The shift mode keeps its port budget of 2.0 ns at 5 ns. The flow gives the
+``scan_en`` paths two cycles of the functional clock as in release 1.0, which
+is 1,666 ps in the grade, and the shift mode at 5 ns still justifies them.
+
+Critical paths
+--------------
+
+At 941 ps the routed block of release 1.1 had +66.7 ps of setup slack (run
+eco-1). With 108 ps less period, the path classes that lay within about
+100 ps of the worst fail. The classes were found by placing the release 1.1
+sources at 833 ps and listing the 400 worst setup paths at SS, one path per
+endpoint, with ideal clocks (run fast-place-1).
+
+.. list-table:: Worst path classes of release 1.1 at 833 ps, placed
+   :header-rows: 1
+   :widths: 58 12 14 16
+
+   * - from, through, to
+     - stages
+     - endpoints
+     - slack (ps)
+   * - reference slice output register, picture number compare, reference
+       slice load enables
+     - 15
+     - 65
+     - +13.2
+   * - minimum select group count, range mask, level-1 keys
+     - 12
+     - 68
+     - +42.2
+   * - reference slice output register, picture number compare, current
+       slice load enables
+     - 15
+     - 66
+     - +52.8
+   * - reference slice output register, picture number compare, state slice
+       load enables
+     - 14
+     - 65
+     - +84.2
+
+The tree step on that placement met 833 ps with +1.4 ps, on a path from a
+configuration range register through the range mask to a level-1 key. From
+placement to the routed block release 1.0 lost about 40 ps of slack (runs
+place-2 and signoff-5), and these margins would not survive routing. The
+picture number compare and the range mask are therefore changed in the RTL,
+as the next two sections describe. With both changes the worst placed path is
++59.1 ps, from the state store's lane count through the state slice's load
+into the new difference registers, and the engines' difference and adder
+stages follow at +78.8 and +82.2 ps (run fast-place-2).
+
+Every change of the grade leaves what each port does in each cycle as it was
+in release 1.1 (the design review, G-2). No slice gains an entry, no port
+gains a cycle of latency, the ready outputs rise in the same cycle after
+reset, and configuration words and results keep their order and timing.
+A change that cannot keep the port timing is not made.
+
+The two paths that the architecture fixes are left as they are. The bank
+grant and the SRAM address select settle in one cycle from registered
+requests, and the reference path takes four of the five cycles allowed from
+the bank address register to the engine operand register. At placement at
+941 ps they had +317.5 ps and +453.3 ps (run place-2), which leaves about
+200 ps at 833 ps.
+
+Picture number compare
+----------------------
+
+In release 1.1 the picture synchroniser compares the numbers in bits 1:0 of
+the three words that the slices present, in the cycle in which it takes or
+drops headers. The take and drop decisions set the readies and the slices'
+load enables, which put the compare at the head of the block's worst paths. In
+the grade the synchroniser compares registered differences of the numbers
+instead.
+
+Each stream slice has two more outputs: ``loading``, asserted when its output
+register loads at the next edge, and ``entry_word``, the skid entry that the
+output register then takes. At every edge each difference register takes the
+difference, modulo 4, of the numbers that the two output registers will hold
+after the edge: the entry word's for a slice that loads and the present
+word's for one that does not. The four differences of a pair are formed ahead
+of the loads, and the loads, which settle late, select one of them.
+
+.. list-table:: Difference registers (``jnd_picture_sync``, free clock)
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - register
+     - bits
+     - content after each edge
+   * - ``ref_minus_cur``
+     - 2
+     - reference number minus current number
+   * - ``state_minus_cur``
+     - 2
+     - state number minus current number
+   * - ``state_minus_ref``
+     - 2
+     - state number minus reference number
+
+Because the registers load at each edge what the output registers load,
+they always hold the differences of the numbers that the slices present. The
+decode reads them in place of the numbers.
+
+.. list-table:: Header number decode
+   :header-rows: 1
+   :widths: 32 34 34
+
+   * - condition
+     - release 1.1
+     - grade
+   * - numbers equal
+     - cur = ref = state
+     - ``ref_minus_cur`` = 0 and ``state_minus_cur`` = 0
+   * - current behind
+     - cur + 1 = ref or cur + 1 = state
+     - ``ref_minus_cur`` = 1 or ``state_minus_cur`` = 1
+   * - reference behind
+     - ref + 1 = cur or ref + 1 = state
+     - ``ref_minus_cur`` = 3 or ``state_minus_ref`` = 1
+   * - state behind
+     - state + 1 = cur or state + 1 = ref
+     - ``state_minus_cur`` = 3 or ``state_minus_ref`` = 3
+   * - reference differs from current
+     - ref and cur differ
+     - ``ref_minus_cur`` is not 0
+   * - state differs from current
+     - state and cur differ
+     - ``state_minus_cur`` is not 0
+
+All sums are modulo 4, and two apart is the case in which no stream is behind,
+as in release 1.1. The take and drop decisions of each cycle are thus those of
+release 1.1. The assertion ``number_differences`` checks the registers against
+the presented numbers whenever all three slices present a header, in every
+bench run on the RTL. The sign-off fault ``stale_number_difference`` makes one
+case take the present current word in place of the entry word, and the bench
+must fail on it.
+
+Range mask
+----------
+
+A candidate outside the configured ranges gets the top bit of its compare key
+set, so it never wins. In release 1.1 that bit is decoded from the group count
+and the ranges in the cycle of the level-1 compare. In the grade the minimum
+select registers the 16 bits (``outside``) on the free clock, from the count
+that the group counter will hold after the edge (``group_next``, the count
+plus one when a group's SADs arrive) and the configured ranges. The level-1
+compare then starts from a register.
+
+The mask reads the ranges one cycle before the compare uses them. This is
+safe because a configuration word is accepted only while no block is in
+flight, so the ranges never change in the cycle before a group's SADs arrive.
+The assertion ``range_mask_current`` compares the registered mask with the
+one that the count and the ranges give, whenever a group's SADs arrive, and
+the sign-off fault ``range_mask_held_between_groups``, which loads the mask
+only when SADs arrive, must fail the bench. Note that a mask decoded from the
+present count in place of the next one would not fail. It is loaded again in
+each cycle, and a group's SADs arrive only every eighth cycle.
+
+The grade adds 22 flops on the free clock, 6 for the differences and 16 for
+the mask. Release 1.1 had 7,384 of its 8,068 flops behind gates (91.5%), and
+22 more ungated flops bring that to about 91.3%, above the 90% target. The
+gated-flop check gives the figure of the grade's layout.
+
+Threshold voltages
+------------------
+
+Synthesis maps to LVT and RVT cells. SLVT cells and scan flops are don't-use
+at synthesis, and the scan flops are swapped in after the floorplan as in
+release 1.0. Synthesis maps every flop to LVT, and the tree builder uses LVT
+buffers. Timing repair after placement and after the tree may swap a cell to
+SLVT where a path needs it. The SLVT share check holds the share at or below
+25% of the cells, and the leakage of the SLVT cells counts in the idle and
+quarter-load ratios of the power summary.
+
+Clock tree
+----------
+
+The tree keeps the structure of release 1.0 (section Clocking and clock
+gating). The macro clock-gate taps are set for the shorter period. The tree
+step taps each macro's gate for a lead of 58 ps over the mean clock of the
+registers that drive the macro, within 3 ps, in three passes. At 941 ps taps
+set for 50 ps within 8 ps gave leads of 33 to 53 ps on the routed block, six
+of the nine more than 5 ps short and 8 ps short on average (run signoff-5).
+
+.. list-table:: Macro clock taps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - setting (``fast/config.mk``)
+     - grade
+     - release default
+     - unit
+   * - ``MACRO_LEAD``
+     - 58
+     - 50
+     - ps
+   * - ``MACRO_TAP_TOLERANCE``
+     - 3
+     - 8
+     - ps
+   * - ``MACRO_TAP_PASSES``
+     - 3
+     - 2
+     - passes
+
+``flow/cts.tcl`` reads the three settings and falls back on the release
+values when they are not set. The release flows therefore build as before.
+
+Sign-off holds the clocks of the registers on port paths within 5% of the
+period of the mean arrival, which is 41.7 ps at 833 ps (the design review,
+G-4). Release trees measured 29 to 42 ps, and the aim for the slice, reset
+and scan-end registers is 35 ps. The tree step prints two figures
+(``fast/tree_report.tcl``): the worst offset of those registers from the mean
+arrival, with the number beyond 35 ps (FLW-0946), and the lead of each macro
+(FLW-0947). The printed offset uses the placement's wire estimate and is only
+a guide. It read 121 ps on the release 1.0 tree, where sign-off measured
+34.2 ps at SS. The sign-off clocks check gives the figure that counts.
+
+Power grid and IR drop
+----------------------
+
+Standard-cell power rises with the clock by 941 / 833 = 1.13, and the
+macros' power rises with their access rate by the same factor. The sign-off
+additions of 1.8 mW a bank and 0.6 mW for the state macro thus become 2.04 mW
+and 0.68 mW. Release 1.1 drew 52.9 mW at full load (run eco-1), which scales to
+about 60 mW (estimate).
+
+The IR drop of 2.14% (15.0 mV) at 941 ps scales to 2.42% (16.95 mV), only
+0.55 mV under the limit of 17.5 mV, which about 2 mW more cell power for
+repair and SLVT swaps would use up. The grid is therefore strengthened on M8
+and M9 before placement (the design review, G-3). The grade's grid
+(``fast/pdn.tcl``) keeps the release layers and vias of the Power grid section
+and changes the straps on M8 and M9.
+
+.. list-table:: Straps of the grade
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - layer
+     - release 1.0 and 1.1
+     - grade
+   * - M8
+     - horizontal, 0.1 um wide, midway between every pair of cell rails, VDD
+       and VSS in turn
+     - the same places, 0.14 um wide
+   * - M9
+     - vertical, 1.0 um wide, one VDD and one VSS strap every 8 um
+     - vertical, 0.48 um wide, three VDD and three VSS straps every 8 um, the
+       nets alternating every 1.333 um
+
+A cell rail reaches M9 only through the stacks under the M9 straps. With one
+strap of each net every 8 um, rails ran up to 12 um to their last stack at the
+west core edge and 5 to 7 um beside the bank columns, and the worst drop sat
+at those rail ends (the sign-off worst of release 1.1 is a clock buffer whose
+VSS rail runs on for 5.6 um past its last stack). Wider M9 straps at the same
+places helped little, because the drop is in the M1 and M2 rails. The three
+straps of each net bring the longest rail run to 2.7 um, except on the top
+rail below the monitor keep-out, which has no stack over its last 25 um with
+either grid. The straps at 8.0 um (VDD) and 4.0 um (VSS) are the release
+straps, so every feed point of the sign-off configuration still lies on a
+strap of its own net. The M9 straps are 0.48 um wide, because pdngen keeps
+straps of 0.5 um and wider at least 1.0 um apart. The M8 straps are 0.14 um
+wide, which leaves 45 nm to the M8 landing of each stack, where the design
+rules need 40 nm.
+
+The added stacks take 7.7% of the M3, 8.1% of the M5 and 6.3% of the M7
+capacity. Global routing of a trial placement before the tree found no
+overflow with either grid (run fast-grid-1).
+
+The early IR run loads the placed design with the grade's estimate: each bank
+draws 3.28 mW (2.04 mW and its own 1.1 mW of Liberty power, scaled by 1.13),
+the state macro 0.68 mW, and the placed cells 28.2 mW spread evenly. It must
+read at most 1.3% on either rail before the flow goes on. In release 1.0 the
+early run read 1.25% on the placed design (run place-2) where the routed block
+read 2.14%, a factor of 1.7, and at that factor 1.3% stands for about 2.2% on
+the routed block.
+
+.. list-table:: Early IR drop at the grade's loads, 16 um pads (run fast-grid-1)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - placement and grid
+     - VDD
+     - VSS
+   * - trial placement at 833 ps, release grid
+     - 0.52%
+     - 1.04%
+   * - the same placement, grade grid
+     - 0.27%
+     - 0.47%
+   * - ``make fast-place``, grade grid
+     - 0.27%
+     - 0.51%
+
+The early figure is a guide. On the release 1.0 placement at its own loads
+the early run now reads 0.90% on VSS, where sign-off read 2.14% (run eco-1),
+a factor of about 2.4. The factor of 1.7 came from an earlier placement and
+macro supply. The release grid reads 1.04% at the grade's loads and passes the
+bound, while its sign-off drop scaled to these loads is about 2.4%, so the
+bound of 1.3% does not tell the two grids apart. The sign-off IR check on the
+routed grade decides.
+
+Verification
+------------
+
+The testbench, the reference model, the vectors and the release 1.1 bench and
+model patches are locked for the grade. Its checks are the twelve runs of
+release 1.1, unchanged. Every run must pass on the grade's RTL, its
+synthesized netlist and its final netlist. The assertions of the grade act in
+every run on the RTL.
+
+.. list-table:: Assertions of the grade
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - assertion
+     - module
+     - rule
+   * - ``number_differences``
+     - ``jnd_picture_sync``
+     - the difference registers hold the differences of the presented numbers
+   * - ``range_mask_current``
+     - ``jnd_min_select``
+     - the registered mask is the one of the present count and ranges
+   * - ``gate_open_while_loading``
+     - ``jnd_distribution``
+     - a row group's gate is open while a row arrives or a held row clears
+   * - ``gate_shut_while_idle``
+     - ``jnd_distribution``
+     - a row group's gate is shut while neither holds
+   * - ``work_gate_shut_while_idle``
+     - ``jnd_masking_filter``
+     - the work gate is shut while the filter is idle
+
+The three clock-gate assertions come from the extra mutant draws of release
+1.1, whose four survivors change no port (run fast-mutants-1). The sign-off
+configuration plants those four mutants as faults that the bench must catch.
+Its ``[frozen]`` table starts from the final database of release 1.1 and
+keeps the pins, the pin order and the outline, so that the sign-off command
+itself confirms that the grade drops in. The targets of the Verification
+section apply unchanged, with the period of 833 ps, the macro loads above and
+a die area of at most 29,000 um\ :sup:`2`. The final figures of the grade are
+those of its sign-off run.

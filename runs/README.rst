@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run was made with the project's ``make`` targets from the checkout named in its record, on
-eight threads. Slack is the flow's own figure at the slow corner, with placement parasitics and an
-ideal clock until the tree is built, so hold before the tree means little. Area is the area of the
-standard cells, taps and scan flops included, with the core utilization beside it.
+eight threads unless the record names another number. Slack is the flow's own figure at the slow
+corner, with placement parasitics and an ideal clock until the tree is built, so hold before the
+tree means little. Area is the area of the standard cells, taps and scan flops included, with
+the core utilization beside it.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,30 @@ standard cells, taps and scan flops included, with the core utilization beside i
      - not run
      - not run
      - not run
+   * - `fast-place-1 <fast-place-1.rst>`_
+     - 1.2 GHz grade trial: release 1.1 sources at 833 ps, detailed placement, 400 worst paths
+     - +13.2
+     - 0
+     - not run
+     - 1.34% of tiles
+     - not run
+     - 6,805 (56.0%)
+   * - `fast-place-1 <fast-place-1.rst>`_
+     - clock tree of that placement (``make fast-redo-cts``)
+     - +1.4
+     - 0
+     - +12.1 (FF)
+     - not run
+     - not run
+     - 7,276 (57.7%)
+   * - `fast-place-2 <fast-place-2.rst>`_
+     - 1.2 GHz grade with the picture compare and range mask patches, detailed placement
+     - +59.1
+     - 0
+     - not run
+     - 1.37% of tiles
+     - not run
+     - 6,778 (56.0%)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
