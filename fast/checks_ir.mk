@@ -3,8 +3,11 @@ FAST_IR_DATABASE = $(FAST_RESULTS)/3_place.odb
 FAST_IR_DIR = $(FAST_WORK)/early_ir
 FAST_EARLY_IR = PERIOD=0.833 BANK_POWER=2.04 STATE_POWER=0.68 openroad -exit -no_init scripts/early_ir.tcl
 
-# bound on either rail, in percent of the supply
-FAST_IR_BOUND = 1.3
+# Bound on either rail, in percent of the supply. The early run reads about 2.4 times less than
+# sign-off on the routed block (0.90% against 2.14% for release 1.1's VSS), so 1.0% holds the
+# routed drop near 2.4% of the 2.5% limit. The release grid reads 1.04% at the grade's loads and
+# fails it (run fast-grid-1).
+FAST_IR_BOUND = 1.0
 
 .PHONY: fast-early-ir fast-early-ir-bad
 
