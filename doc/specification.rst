@@ -976,8 +976,11 @@ Critical paths
 --------------
 
 At 941 ps the routed block of release 1.1 had +66.7 ps of setup slack (run
-eco-1). With 108 ps less period, the path classes that lay within about
-100 ps of the worst fail. The classes were found by placing the release 1.1
+eco-1). Each path loses exactly the 108 ps of period, because the derates and
+the uncertainty do not scale with it, so the classes below +108 ps at 941 ps
+fail, those within about 41 ps of the worst. The repair that the flow makes at
+each stage for the shorter period changes which classes those are, so they
+were found again by placing the release 1.1
 sources at 833 ps and listing the 400 worst setup paths at SS, one path per
 endpoint, with ideal clocks (run fast-place-1).
 
