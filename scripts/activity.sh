@@ -1,12 +1,14 @@
 #!/bin/sh
-# usage: scripts/activity.sh NETLIST DIRECTORY
+# usage: [PERIOD_NS=0.941] scripts/activity.sh NETLIST DIRECTORY
 
 fail() {
   echo "activity: FAIL, $*"
   exit 1
 }
 
-[ $# -eq 2 ] || fail "usage: scripts/activity.sh NETLIST DIRECTORY"
+[ $# -eq 2 ] || fail "usage: [PERIOD_NS=0.941] scripts/activity.sh NETLIST DIRECTORY"
+PERIOD_NS=${PERIOD_NS:-0.941}
+echo "$PERIOD_NS" | grep -qxE '[0-9]+(\.[0-9]+)?' || fail "clock period '$PERIOD_NS' is not a number of ns"
 NETLIST=$(realpath "$1") || fail "$1 not found"
 [ -f "$NETLIST" ] || fail "$1 not found"
 cd "$(dirname "$0")/.." || fail "no project directory"
@@ -68,13 +70,13 @@ timeout 1800 verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style
   > $OUT/build.log 2>&1 || fail "verilator stopped, see $OUT/build.log"
 
 for run in workload quarter idle; do
-  timeout 1200 $OUT/obj/Vactivity_tb +test=$run +period_ns=0.941 > $OUT/$run.log 2>&1
+  timeout 1200 $OUT/obj/Vactivity_tb +test=$run +period_ns=$PERIOD_NS > $OUT/$run.log 2>&1
   grep -qx "BENCH PASS" $OUT/$run.log && ! grep -q "BENCH FAIL" $OUT/$run.log ||
     fail "the $run run does not pass on the netlist, see $OUT/$run.log"
   from=$(sed -n 's/^FIGURE window_start_ns //p' $OUT/$run.log)
   to=$(sed -n 's/^FIGURE window_end_ns //p' $OUT/$run.log)
   [ -n "$from" ] && [ -n "$to" ] || fail "no power window in $OUT/$run.log"
-  timeout 1200 $OUT/obj/Vactivity_tb +test=$run +period_ns=0.941 +vcd=$OUT/$run.vcd +from_ns=$from +to_ns=$to \
+  timeout 1200 $OUT/obj/Vactivity_tb +test=$run +period_ns=$PERIOD_NS +vcd=$OUT/$run.vcd +from_ns=$from +to_ns=$to \
     > $OUT/$run.dump.log 2>&1 || fail "the $run dump stopped, see $OUT/$run.dump.log"
   echo "activity: $run from $from ns to $to ns"
 done

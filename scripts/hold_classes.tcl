@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: scripts/hold_classes.tcl DATABASE SPEF CORNER OUTPUT \
+# usage: [FUNC_SDC=constraints/func.sdc] scripts/hold_classes.tcl DATABASE SPEF CORNER OUTPUT \
 DATABASE="$1" SPEF="$2" CORNER="$3" OUTPUT="$4" timeout 3600 openroad -no_init -no_splash -exit -threads 4 "$0"; exit $?
 
 # A figure, not a check: every endpoint behind a hold buffer (hold* cells of the flow's repair),
@@ -36,7 +36,8 @@ if {[catch {
   read_spef $::env(SPEF)
   sta::set_path_divider /
   set ::clock_tree_built 1
-  read_sdc [file dirname [info script]]/../constraints/func.sdc
+  set sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+  read_sdc [file join [file dirname [info script]]/.. $sdc]
   unset_case_analysis [get_ports scan_en]
 
   # endpoints behind hold buffers

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: scripts/macro_lead.tcl NETLIST SPEF \
+# usage: [FUNC_SDC=constraints/func.sdc] scripts/macro_lead.tcl NETLIST SPEF \
 NETLIST="$1" SPEF="$2" timeout 1800 sta -no_init -no_splash -exit -threads 3 "$0"; exit $?
 
 # A figure, not a check: for each macro, the mean clock arrival at SS of the registers that drive
@@ -23,7 +23,8 @@ if {[catch {
   read_verilog $::env(NETLIST)
   link_design baffin_jnd
   set ::clock_tree_built 1
-  read_sdc [file dirname [info script]]/../constraints/func.sdc
+  set sdc [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+  read_sdc [file join [file dirname [info script]]/.. $sdc]
   read_spef $::env(SPEF)
   set_case_analysis 0 [get_ports scan_en]
   set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: [CHECKS_DIR=build/own_checks] scripts/power_summary.tcl NETLIST ACTIVITY_DIRECTORY [SPEF] \
+# usage: [CHECKS_DIR=build/own_checks] [FUNC_SDC=constraints/func.sdc] scripts/power_summary.tcl NETLIST ACTIVITY_DIRECTORY [SPEF] \
 NETLIST="$1" ACTIVITY="$2" SPEF="$3" timeout 3600 sta -no_init -no_splash -exit -threads 3 "$0"; status=$?; [ $status -le 1 ] || echo "power_summary: FAIL, sta ended with status $status"; exit $status
 
 set idle_limit 15.0
@@ -8,6 +8,7 @@ set loads {workload quarter idle}
 set project [file normalize [file dirname [info script]]/..]
 set checks [expr {[info exists ::env(CHECKS_DIR)] && $::env(CHECKS_DIR) ne "" ? $::env(CHECKS_DIR) : "build/own_checks"}]
 set work [file join $project $checks power]
+set sdc [file join $project [expr {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne "" ? $::env(FUNC_SDC) : "constraints/func.sdc"}]]
 
 # one load, in a session of its own so that no activity of another load is left behind
 if {[info exists ::env(LOAD)]} {
@@ -29,7 +30,7 @@ if {[info exists ::env(LOAD)]} {
 
   # the constraints propagate the clock once the tree is built, which a parasitics file implies
   set ::clock_tree_built [expr {$spef ne ""}]
-  read_sdc $project/constraints/func.sdc
+  read_sdc $sdc
   if {$spef ne ""} {
     read_spef $spef
   }
@@ -50,7 +51,7 @@ if {[catch {
     }
   }
   set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
-  foreach file [concat $::env(NETLIST) [lmap load $loads { string cat $::env(ACTIVITY)/$load.vcd }] $spef] {
+  foreach file [concat $sdc $::env(NETLIST) [lmap load $loads { string cat $::env(ACTIVITY)/$load.vcd }] $spef] {
     if {![file isfile $file]} {
       error "$file not found"
     }

@@ -1,0 +1,96 @@
+# own checks, views, sign-off and CI of the 1.2 GHz grade
+FAST_CHECKS_DIR = build/own_checks_fast
+
+# The release's check targets are run again with the grade's files, constraints and clock period.
+# The final netlist, database and parasitics are named outright, because the release's defaults
+# fall back on earlier results when the final ones are missing.
+FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_RESULTS) CHECK_NETLIST=$(FAST_RESULTS)/6_final.v \
+  CHECK_DATABASE=$(FAST_RESULTS)/6_final.odb CHECK_SPEF=$(FAST_RESULTS)/6_final.spef \
+  CHECKS_DIR=$(FAST_CHECKS_DIR) DESIGN_FILE=$(FAST_SOURCE)/design.json FUNC_SDC=fast/func.sdc PERIOD_NS=0.833
+
+.PHONY: fast-own-checks fast-own-checks-bad fast-check-floorplan fast-macro-lead fast-early fast-ci-flow fast-ci \
+  fast-signoff fast-views fast-views-check
+
+# like own-checks, on the layout as it stands
+fast-own-checks: fast-src
+	ls $(addprefix $(FAST_RESULTS)/6_final.,odb v spef) > /dev/null
+	@status=0; \
+	for check in reset-sim gated-flops slvt-share scan-shift fast-check-floorplan power-summary; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(FAST_CHECK_SETTINGS) \
+	    FAST_DATABASE=$(FAST_RESULTS)/6_final.odb || status=1; \
+	done; \
+	exit $$status
+
+# The release's bad inputs are given with the grade's files, followed by a period and constraints
+# that cannot be read. The floorplan check must also fail on the grade's settings with signals
+# allowed up to M9, and on the floorplan before its macros are placed.
+fast-own-checks-bad: fast-src
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-checks-bad $(FAST_CHECK_SETTINGS)
+	mkdir -p $(FAST_CHECKS_DIR)/bad
+	! PERIOD_NS=0,833 scripts/activity.sh $(FAST_RESULTS)/1_2_yosys.v $(FAST_CHECKS_DIR)/bad/activity
+	! FUNC_SDC=$(FAST_CHECKS_DIR)/bad/none.sdc scripts/power_summary.tcl $(FAST_RESULTS)/1_2_yosys.v $(FAST_CHECKS_DIR)/activity
+	test -f "$(FAST_DATABASE)" && test -f $(FAST_RESULTS)/2_1_floorplan.odb
+	printf 'include $(CURDIR)/fast/config.mk\nexport MAX_ROUTING_LAYER = M9\n' > $(FAST_CHECKS_DIR)/bad/config.mk
+	! ODB=$(FAST_DATABASE) CONFIG=$(FAST_CHECKS_DIR)/bad/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	! ODB=$(FAST_RESULTS)/2_1_floorplan.odb CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	@echo "own checks of the grade: every check failed on its bad input"
+
+# on the routed database once there is one, else on the placed one, else on global placement
+FAST_DATABASE = $(firstword $(wildcard $(addprefix $(FAST_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb)))
+
+fast-check-floorplan:
+	ODB=$(FAST_DATABASE) CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+
+# a figure, not a check
+fast-macro-lead:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) macro-lead $(FAST_CHECK_SETTINGS)
+
+FAST_PLACED = $(FAST_RESULTS)/3_place.odb
+
+fast-early:
+	signoff run signoff/baffin_jnd_fast.toml --early $(FAST_PLACED)
+
+# synthesis through global placement, held to the same rules as ci-flow
+fast-ci-flow: fast-floorplan
+	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' 3_3_place_gp
+	@if grep -E "^\[WARNING STA-[0-9]+\] .* '[^']*' not found\.$$" $(FAST_LOGS)/2_1_floorplan.log; then \
+	  echo "constraints name objects that the design does not have"; exit 1; fi
+
+# CI takes the grade's flow through global placement only, and the early run and the floorplan
+# check read that database, which already holds the taps and the stitched chains.
+fast-ci:
+	$(MAKE) --no-print-directory fast-src
+	signoff run signoff/baffin_jnd_fast.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory fast-ci-flow
+	$(MAKE) --no-print-directory fast-early FAST_PLACED=$(FAST_RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory fast-check-floorplan FAST_DATABASE=$(FAST_RESULTS)/3_3_place_gp.odb
+
+fast-signoff: fast-final
+	status=0; \
+	signoff run signoff/baffin_jnd_fast.toml || status=1; \
+	$(MAKE) --no-print-directory fast-own-checks || status=1; \
+	exit $$status
+
+# hand-off views of the grade, made and checked as views does for the release
+FAST_VIEWS = $(CURDIR)/build/views_fast
+FAST_VIEWS_WORK = $(CURDIR)/build/views_fast_work
+FAST_VIEW_SETTINGS = VIEWS=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK) VIEWS_ORFS='$(FAST_ORFS)'
+FAST_VIEW_RUN = $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEWS_DIR=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK)
+
+fast-views: fast-final
+	rm -rf $(FAST_VIEWS) $(FAST_VIEWS_WORK)
+	mkdir -p $(FAST_VIEWS) $(FAST_VIEWS_WORK)
+	cp $(FAST_RESULTS)/6_final.gds $(FAST_VIEWS)/baffin_jnd.gds
+	cp $(FAST_RESULTS)/6_final.v $(FAST_VIEWS)/baffin_jnd.v
+	cp $(FAST_RESULTS)/6_final.spef $(FAST_VIEWS)/baffin_jnd.spef
+	cp fast/func.sdc $(FAST_VIEWS)/baffin_jnd_func.sdc
+	cp fast/shift.sdc $(FAST_VIEWS)/baffin_jnd_shift.sdc
+	$(FAST_VIEW_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow run
+	$(FAST_VIEW_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-summary $(FAST_CHECK_SETTINGS)
+	scripts/view_power.tcl $(FAST_VIEWS) $(FAST_RESULTS)/6_final.v $(FAST_RESULTS)/6_final.spef \
+	  $(FAST_CHECKS_DIR)/activity $(FAST_CHECKS_DIR)/power
+	$(MAKE) --no-print-directory fast-views-check
+
+fast-views-check:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-check $(FAST_VIEW_SETTINGS)
