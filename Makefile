@@ -36,12 +36,15 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
 
-# release 1.0, then the release 1.1 ECO on its layout
-signoff: final
+# Release 1.0 and the 1.2 GHz grade are laid out side by side, on eight threads each. Release
+# 1.0, the release 1.1 ECO on its layout and the grade are then signed off in turn.
+signoff:
+	$(MAKE) --no-print-directory -j2 final fast-final
 	status=0; \
 	signoff run signoff/baffin_jnd.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 # Synthesis through global placement. The flow itself stops on unconstrained timing, a loose
@@ -72,6 +75,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) fast-ci
 
 clean:
 	rm -rf $(WORK)

@@ -38,3 +38,18 @@ fast-route: fast-cts
 
 fast-final: fast-route
 	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' final
+
+# setup paths at SS on the placed database, one per endpoint, for scripts/worst_paths.py
+.PHONY: fast-paths
+
+fast-paths:
+	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' PATH_REPORT=$(FAST_WORK)/place_paths.rpt \
+	  RUN_SCRIPT=$(CURDIR)/fast/path_report.tcl RUN_LOG_NAME_STEM=paths run
+	python3 scripts/worst_paths.py $(FAST_WORK)/place_paths.rpt 400 > $(FAST_WORK)/place_paths.txt
+
+include fast/checks.mk
+include fast/checks_ir.mk
+
+# one stage again on the stage before it, without remaking what it was made from
+fast-redo-%:
+	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-$*
