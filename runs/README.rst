@@ -248,6 +248,15 @@ the core utilization beside it.
      - 1.37% of tiles
      - not run
      - 6,778 (56.0%)
+   * - `fast-proof-1 <fast-proof-1.rst>`_
+     - 1.2 GHz grade: ``make fast-proof``, the picture compare and range mask patches proved
+       against release 1.1 at the ports of their modules, and failing on their sign-off faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
