@@ -76,6 +76,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) fast-ci
+	$(MAKE) fast-proof
 
 clean:
 	rm -rf $(WORK)

@@ -320,3 +320,84 @@ faults shown with a failing case. Those findings are R-1 onwards.
      - Not fixed, for the same reason as R-1, and listed with it.
      - no run of the testbench. The failing case was run on the patched
        module alone, outside the project.
+
+1.2 GHz grade
+=============
+
+The plan of the 1.2 GHz grade and its limits were reviewed before any work,
+against the requirements, the released specification, testbench, run records
+and RTL. The findings G-1 to G-4 came from that review, and the locked limits
+and the plan carried their fixes before the grade was built. The grade itself,
+given as the specification with its section 1.2 GHz grade and the grade's
+patches, constraints, grid and tree settings, was then reviewed by a reviewer
+who had no part in it and who reported only faults shown with a failing case.
+That finding is F-1.
+
+.. list-table:: 1.2 GHz grade findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - With the external delays scaled with the period, state in would be
+       given 417 ps. The memory fabric's wires across the die do not get
+       faster with the block's clock, so its data still arrives 470 ps after
+       the clock. A block signed off at 417 ps may use 388 ps of the 805 ps
+       cycle, and the chip's flat timing then needs 858 ps (-53 ps). The
+       current and reference streams miss by 43 ps and the results by 48 ps
+       in the same way, while the block's own sign-off passes.
+     - high
+     - The grade keeps the specification's external delays (376, 470 and
+       424 ps, 470 ps on the other ports), so the block's own share of each
+       port path is 108 ps shorter (specification, section 1.2 GHz grade).
+     - the grade's sign-off run, timing in both modes
+   * - G-2
+     - Registering the header compare with a third slice entry lets the
+       current port take configuration word 108 two cycles after word 106
+       stops, while the block of result 11 is in flight, and the testbench's
+       order check fails. One more stage on the reset path moves the first
+       ready past the cycle that every run checks. Flops added on the free
+       clock could take the gated share below 90%.
+     - high
+     - No port changes in any cycle. The picture number compare is made a
+       cycle early from the words that the slices' output registers take next,
+       and the range mask from the next group count, with no new slice entry
+       and no new latency. 22 flops join the free clock.
+     - the twelve runs of the locked testbench on the grade's RTL and both
+       netlists, the assertions ``number_differences`` and
+       ``range_mask_current`` with the faults that break them, and the proof
+       of run fast-proof-1
+   * - G-3
+     - Scaling the released 15.0 mV drop with the clock gives 16.95 mV
+       (2.42%), 0.55 mV under the limit, which about 2 mW more standard-cell
+       power uses up. The early IR run read 1.25% on a placed design where the
+       routed block read 2.14%, so an early figure of about 1.4% passes
+       while sign-off fails.
+     - medium
+     - The grid is strengthened on M8 and M9 before placement, and the early
+       run at the grade's loads must pass a bound. Run fast-grid-1 found the
+       early-to-routed factor now about 2.4, not 1.7, so that 1.3% passed the
+       release grid (1.04%). The bound was set to 1.0%, which the release grid
+       fails and the grade's grid passes (0.51%).
+     - runs fast-grid-1 and the grade's sign-off IR check
+   * - G-4
+     - Sign-off holds the registers on port paths within 5% of the period of
+       the mean arrival, 41.7 ps at 833 ps. Release trees measured 29 to
+       42 ps, so the signoff-2 tree would fail.
+     - low
+     - The tree step prints the port registers' worst offset against an aim
+       of 35 ps, and the macro clock gates are tapped again for the shorter
+       period.
+     - the tree step's report and the grade's sign-off clocks check
+   * - F-1
+     - The specification said that with 108 ps less period the classes within
+       about 100 ps of the worst fail. Each path loses exactly 108 ps, so a
+       path at +150 ps, 83 ps from the worst of +66.7 ps, keeps +42 ps. Only
+       the classes within about 41 ps of the worst fail.
+     - low
+     - The sentence is corrected.
+     - the specification, section 1.2 GHz grade

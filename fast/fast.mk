@@ -49,6 +49,7 @@ fast-paths:
 
 include fast/checks.mk
 include fast/checks_ir.mk
+include fast/proof.mk
 
 # one stage again on the stage before it, without remaking what it was made from
 fast-redo-%:
