@@ -20,4 +20,4 @@ export BACKEND_SDC = $(GRADE_DIR)/func.sdc
 export MACRO_LEAD = 58
 export MACRO_TAP_PASSES = 3
 export MACRO_TAP_TOLERANCE = 3
-export CTS_REPORT_TCL = $(GRADE_DIR)/tree_report.tcl
+export CTS_TREE_TCL = $(GRADE_DIR)/tree.tcl

@@ -176,9 +176,9 @@ foreach gate $gates {
     [get_property $macro_clock arrival_min_rise] [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# optional report of the built tree
-if {[info exists ::env(CTS_REPORT_TCL)]} {
-  source $::env(CTS_REPORT_TCL)
+# optional hook on the built tree, ahead of the repair
+if {[info exists ::env(CTS_TREE_TCL)]} {
+  source $::env(CTS_TREE_TCL)
 }
 
 # The port budgets count from the mean arrival of the registers, which the macros do not move,
