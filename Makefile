@@ -36,12 +36,13 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
 
-# Release 1.0 and the 1.2 GHz grade are laid out side by side, on eight threads each. Release
-# 1.0, the release 1.1 ECO on its layout and the grade are then signed off in turn. Each layout
-# is made by a make of its own with one job, because the flow's stages race under make -j.
+# Release 1.0 and the 1.2 GHz grade (through its timing ECO) are laid out side by side, on eight
+# threads each. Release 1.0, the release 1.1 ECO on its layout and the grade are then signed off
+# in turn. Each layout is made by a make of its own with one job, because the flow's stages race
+# under make -j.
 signoff:
 	$(MAKE) --no-print-directory -j1 final & release=$$!; \
-	$(MAKE) --no-print-directory -j1 fast-final; grade=$$?; \
+	$(MAKE) --no-print-directory -j1 fast-eco; grade=$$?; \
 	wait $$release && test $$grade -eq 0
 	status=0; \
 	signoff run signoff/baffin_jnd.toml || status=1; \

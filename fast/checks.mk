@@ -1,11 +1,15 @@
 # own checks, views, sign-off and CI of the 1.2 GHz grade
 FAST_CHECKS_DIR = build/own_checks_fast
 
+# The grade is signed off on the routed block after the timing ECO (make fast-eco), whose variant
+# holds the final database, netlist, parasitics and GDS, with a copy of the synthesis netlist.
+FAST_SIGNED = $(FAST_ECO_RESULTS)
+
 # The release's check targets are run again with the grade's files, constraints and clock period.
 # The final netlist, database and parasitics are named outright, because the release's defaults
 # fall back on earlier results when the final ones are missing.
-FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_RESULTS) CHECK_NETLIST=$(FAST_RESULTS)/6_final.v \
-  CHECK_DATABASE=$(FAST_RESULTS)/6_final.odb CHECK_SPEF=$(FAST_RESULTS)/6_final.spef \
+FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_SIGNED) CHECK_NETLIST=$(FAST_SIGNED)/6_final.v \
+  CHECK_DATABASE=$(FAST_SIGNED)/6_final.odb CHECK_SPEF=$(FAST_SIGNED)/6_final.spef \
   CHECKS_DIR=$(FAST_CHECKS_DIR) DESIGN_FILE=$(FAST_SOURCE)/design.json FUNC_SDC=fast/func.sdc PERIOD_NS=0.833
 
 .PHONY: fast-own-checks fast-own-checks-bad fast-check-floorplan fast-macro-lead fast-early fast-ci-flow fast-ci \
@@ -13,11 +17,11 @@ FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_RESULTS) CHECK_NETLIST=$(FAST_RESULTS
 
 # like own-checks, on the layout as it stands
 fast-own-checks: fast-src
-	ls $(addprefix $(FAST_RESULTS)/6_final.,odb v spef) > /dev/null
+	ls $(addprefix $(FAST_SIGNED)/6_final.,odb v spef) > /dev/null
 	@status=0; \
 	for check in reset-sim gated-flops slvt-share scan-shift fast-check-floorplan power-summary; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(FAST_CHECK_SETTINGS) \
-	    FAST_DATABASE=$(FAST_RESULTS)/6_final.odb || status=1; \
+	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb || status=1; \
 	done; \
 	exit $$status
 
@@ -35,8 +39,10 @@ fast-own-checks-bad: fast-src
 	! ODB=$(FAST_RESULTS)/2_1_floorplan.odb CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 	@echo "own checks of the grade: every check failed on its bad input"
 
-# on the routed database once there is one, else on the placed one, else on global placement
-FAST_DATABASE = $(firstword $(wildcard $(addprefix $(FAST_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb)))
+# on the signed-off database once there is one, else on the routed, the placed or the globally
+# placed one
+FAST_DATABASE = $(firstword $(wildcard $(FAST_SIGNED)/6_final.odb \
+  $(addprefix $(FAST_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb)))
 
 fast-check-floorplan:
 	ODB=$(FAST_DATABASE) CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
@@ -65,7 +71,7 @@ fast-ci:
 	$(MAKE) --no-print-directory fast-early FAST_PLACED=$(FAST_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory fast-check-floorplan FAST_DATABASE=$(FAST_RESULTS)/3_3_place_gp.odb
 
-fast-signoff: fast-final
+fast-signoff: fast-eco
 	status=0; \
 	signoff run signoff/baffin_jnd_fast.toml || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
@@ -77,18 +83,18 @@ FAST_VIEWS_WORK = $(CURDIR)/build/views_fast_work
 FAST_VIEW_SETTINGS = VIEWS=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK) VIEWS_ORFS='$(FAST_ORFS)'
 FAST_VIEW_RUN = $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEWS_DIR=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK)
 
-fast-views: fast-final
+fast-views: fast-eco
 	rm -rf $(FAST_VIEWS) $(FAST_VIEWS_WORK)
 	mkdir -p $(FAST_VIEWS) $(FAST_VIEWS_WORK)
-	cp $(FAST_RESULTS)/6_final.gds $(FAST_VIEWS)/baffin_jnd.gds
-	cp $(FAST_RESULTS)/6_final.v $(FAST_VIEWS)/baffin_jnd.v
-	cp $(FAST_RESULTS)/6_final.spef $(FAST_VIEWS)/baffin_jnd.spef
+	cp $(FAST_SIGNED)/6_final.gds $(FAST_VIEWS)/baffin_jnd.gds
+	cp $(FAST_SIGNED)/6_final.v $(FAST_VIEWS)/baffin_jnd.v
+	cp $(FAST_SIGNED)/6_final.spef $(FAST_VIEWS)/baffin_jnd.spef
 	cp fast/func.sdc $(FAST_VIEWS)/baffin_jnd_func.sdc
 	cp fast/shift.sdc $(FAST_VIEWS)/baffin_jnd_shift.sdc
 	$(FAST_VIEW_RUN) CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow run
 	$(FAST_VIEW_RUN) CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast run
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) power-summary $(FAST_CHECK_SETTINGS)
-	scripts/view_power.tcl $(FAST_VIEWS) $(FAST_RESULTS)/6_final.v $(FAST_RESULTS)/6_final.spef \
+	scripts/view_power.tcl $(FAST_VIEWS) $(FAST_SIGNED)/6_final.v $(FAST_SIGNED)/6_final.spef \
 	  $(FAST_CHECKS_DIR)/activity $(FAST_CHECKS_DIR)/power
 	$(MAKE) --no-print-directory fast-views-check
 

@@ -54,3 +54,26 @@ include fast/proof.mk
 # one stage again on the stage before it, without remaking what it was made from
 fast-redo-%:
 	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-$*
+
+# timing ECO on the routed block, into a variant of its own
+# The repair and the routing of the changed nets run on the final database (fast/timing_eco.tcl),
+# and the flow's final step then writes the database, netlist, parasitics and GDS of the variant.
+FAST_ECO_RESULTS = $(FAST_WORK)/results/asap7/baffin_jnd/fast_eco
+FAST_ECO_STEPS = $(FAST_WORK)/timing_eco
+FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fast/config.mk \
+  WORK_HOME=$(FAST_WORK) FLOW_VARIANT=fast_eco NUM_CORES=$(NUM_CORES)
+
+.PHONY: fast-eco
+
+fast-eco: fast-final
+	$(MAKE) --no-print-directory $(FAST_ECO_RESULTS)/6_final.gds
+
+$(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl
+	mkdir -p $(FAST_ECO_RESULTS) $(FAST_WORK)/logs/asap7/baffin_jnd/fast_eco
+	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
+	  RUN_SCRIPT=$(CURDIR)/fast/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco run
+	cp $(FAST_RESULTS)/1_2_yosys.v $(FAST_ECO_RESULTS)/1_2_yosys.v
+	cp $(FAST_RESULTS)/6_final.sdc $(FAST_ECO_RESULTS)/5_route.sdc
+	cp $(FAST_RESULTS)/6_final.sdc $(FAST_ECO_RESULTS)/6_1_fill.sdc
+	cp $(FAST_ECO_STEPS)/eco_route.odb $(FAST_ECO_RESULTS)/6_1_fill.odb
+	$(FAST_ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds

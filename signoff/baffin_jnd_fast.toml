@@ -3,8 +3,10 @@ design = "build/fast/src/design.json"
 patience = 2
 
 # the 1.2 GHz grade: release 1.1's sources with the grade's patches, laid out again at 833 ps
+# signed off on the routed block after the timing ECO (make fast-eco), whose folder holds a copy of
+# the synthesis netlist
 [vars]
-results = "build/fast/flow/results/asap7/baffin_jnd/fast"
+results = "build/fast/flow/results/asap7/baffin_jnd/fast_eco"
 released = "build/eco/flow/results/asap7/baffin_jnd/eco"
 
 [files]

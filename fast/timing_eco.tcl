@@ -1,0 +1,127 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set results $::env(RESULTS_DIR)
+set steps $::env(ECO_STEPS)
+file mkdir $steps
+
+source_env_var_if_exists PLATFORM_TCL
+read_db $results/6_final.odb
+read_sdc $results/6_final.sdc
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners
+# One SPEF read for all corners leaves fast-corner hold a few ps off sign-off's.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $steps/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $steps/eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# pins and places before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+array set pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set pins_before([$net getName]) [net_pins $net]
+  }
+}
+array set place_before {}
+foreach inst [$block getInsts] {
+  set place_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair
+# Setup only, with 8 ps to spare for the difference between this extraction and sign-off's, and
+# hold only where it fails, since the flow's 15 ps hold margin would rebuild hundreds of paths
+# that sign-off passes. Unchanged cells are locked around the legalisation, so that only new and
+# resized cells move.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -verbose
+set statuses {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex $place_before($name) 1] eq [[$inst getMaster] getName]} {
+    lappend statuses $inst PLACED
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach {inst status} $statuses {
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# changed nets lose their wires, so that the router routes them again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![info exists place_before($inst_name)] || [lindex $place_before($inst_name) 0] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+utl::info FLW 955 "timing ECO: [llength $touched] nets to route again"
+set handle [open $steps/eco_nets.txt w]
+puts $handle [join $touched \n]
+close $handle
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/timing_eco_congestion.rpt
+
+# detailed route with the flow's settings
+set all_args [list -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt -output_maze $steps/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend all_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$all_args
+if {![design_is_routed]} {
+  utl::error FLW 956 "timing ECO: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $steps/eco_route.odb
+
+# timing on the new wiring
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $steps/eco_after.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $steps/eco_after.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
