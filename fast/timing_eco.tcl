@@ -101,13 +101,21 @@ puts $handle [join $touched \n]
 close $handle
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/timing_eco_congestion.rpt
 
-# detailed route with the flow's settings
-set all_args [list -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt -output_maze $steps/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend all_args -or_seed $::env(OR_SEED)
+# detailed route with the flow's settings, only where a net changed
+# A repair of Vt swaps alone changes no net and moves no cell, and the cells of each Vt have one
+# footprint and one set of pins, so the wiring stands as it is. The detailed router run on the
+# whole unchanged block instead reported over a million violations and crashed (run
+# fast-signoff-3), so it runs only when a net has to be routed again.
+if {[llength $touched] > 0} {
+  set all_args [list -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt -output_maze $steps/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend all_args -or_seed $::env(OR_SEED)
+  }
+  detailed_route {*}$all_args
+} else {
+  utl::info FLW 957 "timing ECO: no net changed, the routing is kept as it is"
 }
-detailed_route {*}$all_args
 if {![design_is_routed]} {
   utl::error FLW 956 "timing ECO: the design has unrouted nets"
 }
