@@ -68,10 +68,13 @@ FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 fast-eco: fast-final
 	$(MAKE) --no-print-directory $(FAST_ECO_RESULTS)/6_final.gds
 
-$(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl
+$(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl fast/timing_eco_swap.tcl
 	mkdir -p $(FAST_ECO_RESULTS) $(FAST_WORK)/logs/asap7/baffin_jnd/fast_eco
 	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
 	  RUN_SCRIPT=$(CURDIR)/fast/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco run
+	if test -f $(FAST_ECO_STEPS)/vt_swaps.txt; then \
+	  $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
+	    RUN_SCRIPT=$(CURDIR)/fast/timing_eco_swap.tcl RUN_LOG_NAME_STEM=timing_eco_swap run; fi
 	cp $(FAST_RESULTS)/1_2_yosys.v $(FAST_ECO_RESULTS)/1_2_yosys.v
 	cp $(FAST_RESULTS)/6_final.sdc $(FAST_ECO_RESULTS)/5_route.sdc
 	cp $(FAST_RESULTS)/6_final.sdc $(FAST_ECO_RESULTS)/6_1_fill.sdc

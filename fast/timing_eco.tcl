@@ -101,21 +101,32 @@ puts $handle [join $touched \n]
 close $handle
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/timing_eco_congestion.rpt
 
-# detailed route with the flow's settings, only where a net changed
 # A repair of Vt swaps alone changes no net and moves no cell, and the cells of each Vt have one
-# footprint and one set of pins, so the wiring stands as it is. The detailed router run on the
-# whole unchanged block instead reported over a million violations and crashed (run
-# fast-signoff-3), so it runs only when a net has to be routed again.
-if {[llength $touched] > 0} {
-  set all_args [list -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt -output_maze $steps/maze.log \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-  if {[env_var_exists_and_non_empty OR_SEED]} {
-    lappend all_args -or_seed $::env(OR_SEED)
+# footprint and one set of pins, so the wiring can stand as it is. On the unchanged block the
+# detailed router reported over a million violations and crashed, and without it the database
+# read as unrouted after the incremental global route (run fast-signoff-3). So the swaps are
+# written out, and fast/timing_eco_swap.tcl makes them on the routed database as it was read.
+file delete -force $steps/vt_swaps.txt $steps/eco_route.odb
+if {[llength $touched] == 0} {
+  set handle [open $steps/vt_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && [lindex $place_before($name) 1] ne [[$inst getMaster] getName]} {
+      puts $handle "$name [[$inst getMaster] getName]"
+    }
   }
-  detailed_route {*}$all_args
-} else {
-  utl::info FLW 957 "timing ECO: no net changed, the routing is kept as it is"
+  close $handle
+  utl::info FLW 957 "timing ECO: no net changed, the repair's cell swaps go to $steps/vt_swaps.txt"
+  return
 }
+
+# detailed route with the flow's settings
+set all_args [list -output_drc $::env(REPORTS_DIR)/timing_eco_drc.rpt -output_maze $steps/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend all_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$all_args
 if {![design_is_routed]} {
   utl::error FLW 956 "timing ECO: the design has unrouted nets"
 }
