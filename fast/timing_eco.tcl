@@ -117,7 +117,7 @@ if {[llength $touched] == 0} {
   }
   close $handle
   utl::info FLW 957 "timing ECO: no net changed, the repair's cell swaps go to $steps/vt_swaps.txt"
-  return
+  exit 0
 }
 
 # detailed route with the flow's settings
