@@ -258,6 +258,24 @@ the core utilization beside it.
      - not run
      - not run
 
+   * - `fast-signoff-2 <fast-signoff-2.rst>`_
+     - 1.2 GHz grade: the tree step to the final report again, trunk registers moved to leaf nets
+     - -4.58
+     - -36.3
+     - +2.5
+     - not read
+     - none
+     - not read
+   * - `fast-signoff-3 <fast-signoff-3.rst>`_
+     - ``make signoff`` in a clean clone: release 1.0 with the checksums of signoff-5 and SIGNOFF
+       PASS, release 1.1 SIGNOFF PASS; the grade to its final report, its timing ECO stopped
+     - -4.58
+     - -36.3
+     - +2.52
+     - not read
+     - not read
+     - not read
+
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
 (``signoff run signoff/baffin_jnd_eco.toml --record``); the record check holds later runs within

@@ -6,8 +6,9 @@ in both directions with sixteen SAD engines, takes the vector's speed through a 
 sensitivity table, filters the minimum SAD with a one-pole recursive filter whose state comes from
 the block that the vector points into, and returns a 12-bit JND scale and the updated state. It
 finishes one block every 512 cycles. The block is hardened flat in ASAP7 at 941 ps (SS, 0.63 V,
-100 C) with OpenROAD-flow-scripts and the project's own Tcl hooks, and holds about 47,000 cells
-and nine SRAM macros (eight 256x64 window banks and one 2048x39 state store).
+100 C) with OpenROAD-flow-scripts and the project's own Tcl hooks, and holds 48,539 placed cells
+(release 1.0; 48,577 in release 1.1) and nine SRAM macros (eight 256x64 window banks and one
+2048x39 state store).
 
 <img src="runs/signoff-5.png" width="300" alt="routed block, run signoff-5">
 
@@ -17,7 +18,39 @@ northeast corner.
 
 ## Status
 
-Release 1.1 is commit ecb2790 (tag `v1.1`). It changes the picture synchroniser alone, as a
+### Release 2.0, the 1.2 GHz grade: not signed off, not released
+
+The grade (833 ps at SS, release 1.1's function, ports and throughput, the same outline, pins and
+keep-out) is built from `fast/`: patches to release 1.1's sources, its own constraints, flow
+settings (strengthened M8/M9 grid, the tree hook `fast/tree.tcl`), results folder, own checks,
+proofs and the timing ECO stage (`make fast-src`, `fast-final`, `fast-eco`, `fast-signoff`,
+`fast-own-checks`, `fast-views`, `fast-proof`, `fast-ci`). Its configuration is
+`signoff/baffin_jnd_fast.toml`. What stands, with the run that measured it:
+
+- The grade's RTL (two patches: the picture number compare made a cycle early, the search range
+  mask registered) passes the twelve bench runs of release 1.1 and the grade's six faults, and
+  `make fast-proof` proves both changes equal to release 1.1 at their modules' ports (runs
+  fast-mutants-1, fast-proof-1).
+- Early IR at the grade's loads on its grid: 0.27% / 0.51% (VDD / VSS), bound 1.0% (fast-grid-1).
+- Layout at commit 06b7684 (fast-signoff-1): sign-off passed every check but the clock slew of two
+  registers that the tree builder hung on trunk nets (109.7 ps at TT, limit 60) and the record row
+  that the grade has not yet got; setup +10.4 / +89.5 / +125.3 ps (SS / TT / FF), hold +9.6 / +7.6 /
+  +2.2 ps, IR 0.92% / 0.58%, 49,359 placed cells, 59.9 mW (estimate).
+- With the trunk registers moved (fast-signoff-2, and again in a clean clone, fast-signoff-3) the
+  final report reads -4.58 ps at SS on 17 state slice entry-word endpoints (state port valid into
+  the slice's load enables). The timing ECO's repair fixes them with 52 Vt swaps by its own
+  extraction, but the stage has not yet written a database: the detailed router crashed on the
+  unchanged block, and its fix, which makes the swaps on the routed database as read, was started
+  again after a script error and had not ended when this README was written (fast-signoff-3).
+
+Open: the grade's sign-off run, its record row, its own checks on the final layout, its views,
+`--release` and release 2.0 in doc/integration.rst are not done. The grade is not signed off.
+
+### Release 1.1
+
+Release 1.1 is commit ecb2790 (tag `v1.1`). Both releases still build: in run fast-signoff-3 (a
+clean clone of 87e81db, empty home folder) `make signoff` rebuilt release 1.0 with the stage
+checksums of signoff-5, and its sign-off and release 1.1's ended in SIGNOFF PASS. It changes the picture synchroniser alone, as a
 functional ECO on the release 1.0 layout, so that streams two pictures apart at a reset
 resynchronise (interface document, section Search and resynchronisation). At the ports, streams
 whose picture numbers stay two apart after a reset now start within four header compares, where
@@ -183,12 +216,17 @@ the release 1.1 copy of the sources (`make eco-src`) and runs the same checks of
 that the vectors in `tests/cases` match their generator, runs the flow through global and detailed
 placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the
-placed design to the floorplan and scan rules. `.ci/run` installs what it needs and calls it.
+placed design to the floorplan and scan rules. It then runs the grade's lock, design, bench,
+coverage and mutants checks, its flow through global placement with `signoff run --early` and the
+floorplan check (`make fast-ci`), and its proofs (`make fast-proof`). `.ci/run` installs what it
+needs and calls it; in a clean clone with an empty home folder it passed in 21 minutes on a
+loaded machine (run fast-signoff-3), so the grade's aim of under 20 minutes is not shown.
 
 `make signoff` builds release 1.0 from a clean checkout to GDS and runs the whole sign-off command
 and the project's own checks on it, then applies the release 1.1 ECO to that layout (`make eco`)
 and runs the release 1.1 sign-off command and the own checks on the ECO layout
-(`make eco-signoff`), on eight threads. In signoff-5 synthesis to GDS took 65 minutes, the
+(`make eco-signoff`), and lays out the 1.2 GHz grade beside release 1.0 through its timing ECO
+and signs it off (`make fast-signoff`), on eight threads each. In signoff-5 synthesis to GDS took 65 minutes, the
 sign-off command 7 and the own checks 16; the ECO took 26 minutes in signoff-8, 21 of them in
 the detailed router, and the whole target took 102 minutes in a clean clone of `v1.1`. After a change that moves the main figures, run `signoff run
 signoff/baffin_jnd.toml --record` (or the release 1.1 configuration) and commit
@@ -217,5 +255,6 @@ rules, power per load), `cases` (vectors from the reference model), the release 
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `eco/` | release 1.1: patches to the frozen sources, the ECO's scripts and make stages |
+| `fast/` | the 1.2 GHz grade: patches, constraints, flow settings and hooks, timing ECO, checks, proofs |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
