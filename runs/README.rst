@@ -268,13 +268,14 @@ the core utilization beside it.
      - not read
    * - `fast-signoff-3 <fast-signoff-3.rst>`_
      - ``make signoff`` in a clean clone: release 1.0 with the checksums of signoff-5 and SIGNOFF
-       PASS, release 1.1 SIGNOFF PASS; the grade to its final report, its timing ECO stopped
-     - -4.58
-     - -36.3
-     - +2.52
+       PASS, release 1.1 SIGNOFF PASS; the grade through its timing ECO (52 Vt swaps), SIGNOFF
+       PASS with ``--record``
+     - +28.7
+     - 0
+     - +2.5
      - not read
-     - not read
-     - not read
+     - none
+     - 7,181 (58.0%)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1

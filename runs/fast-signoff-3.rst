@@ -45,8 +45,53 @@ run on the unchanged block, reported 1,377,422 violations at its first pass and 
 stopped at its own check that the database was routed (FLW-0956), after the incremental global
 route. The stage now writes the swaps out and makes them on the routed database as it was read
 (``fast/timing_eco_swap.tcl``). Its first try stopped on a ``return`` at the script's top level,
-which the flow runs outside a procedure; with ``exit 0`` in its place the stage was started again
-and had not ended when this record was written. The grade has no sign-off run on this layout yet.
+which the flow runs outside a procedure; with ``exit 0`` in its place (commit 4793f86) the stage
+made the 52 swaps on the routed database and read, by its own extraction, +24.54 ps of setup and
++2.52 ps of hold (TNS 0), and the flow's final step wrote the variant ``fast_eco``. The sign-off
+command with ``--record`` on it, in the same clone::
+
+   make fast-eco && signoff run signoff/baffin_jnd_fast.toml --record
+
+   SIGNOFF PASS baffin_jnd_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - fast-signoff-3
+     - limit
+   * - setup at SS / TT / FF, 833 ps
+     - +28.7 / +96.4 / +127.1 ps
+     - 0
+   * - hold at SS / TT / FF
+     - +11.9 / +9.2 / +2.5 ps
+     - 0
+   * - shift mode setup at SS, 5 ns
+     - +2.18 ns
+     - 0
+   * - clock slew at TT
+     - 58.5 ps
+     - 60 ps
+   * - port skew
+     - 37.0 ps
+     -
+   * - static IR drop
+     - 0.92%
+     - 2.5%
+   * - placed cells, cell area, utilization
+     - 49,306, 7,181.4 um\ :sup:`2`, 58.0%
+     - about 50,000
+   * - full-load power (estimate)
+     - 59.8 mW, 27.6 mW in the macros
+     -
+   * - frozen pins, pin order, outline against release 1.1
+     - no change (3 of 3)
+     -
+
+The record run wrote the grade's rows into ``runs/signoff.csv``. The grade's own checks were
+started on this layout after it and had not ended when this record was written; its views and the
+``--release`` run were not run. The layout picture is ``fast-signoff-3.png``.
 
 CI
 --

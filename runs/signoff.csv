@@ -29,3 +29,18 @@ baffin_jnd_eco,setup_slack_ns,0.066695
 baffin_jnd_eco,synth_cells,47297
 baffin_jnd_eco,timed_endpoints,41900
 baffin_jnd_eco,wire_length_um,301065
+baffin_jnd_fast,bench_cycles_per_block,512
+baffin_jnd_fast,bench_window_end_ns,64318
+baffin_jnd_fast,bench_window_start_ns,605
+baffin_jnd_fast,cell_area_um2,7181.44
+baffin_jnd_fast,core_area_um2,28208.2
+baffin_jnd_fast,die_area_um2,28953.4
+baffin_jnd_fast,excepted_endpoints,0
+baffin_jnd_fast,exceptions,1
+baffin_jnd_fast,hold_slack_ns,0.002519
+baffin_jnd_fast,period_ns,0.833
+baffin_jnd_fast,power_mw,59.8461
+baffin_jnd_fast,setup_slack_ns,0.028714
+baffin_jnd_fast,synth_cells,47561
+baffin_jnd_fast,timed_endpoints,42010
+baffin_jnd_fast,wire_length_um,300938
