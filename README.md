@@ -42,7 +42,12 @@ clock slew 58.5 ps at TT (limit 60), port skew 37.0 ps, IR 0.92%, 49,306 placed 
   fast-mutants-1, fast-proof-1).
 - Early IR at the grade's loads on its grid: 0.27% / 0.51% (VDD / VSS), bound 1.0% (fast-grid-1).
 
-Open: the grade's own checks on this layout had not ended when this was written; the sign-off of
+The own checks passed on this layout (`make fast-own-checks`, run fast-signoff-3): idle 9.5% and
+quarter load 30.8% of 32.69 mW full-load standard-cell power, 91.3% of flops gated (7,384 of
+8,090), 0.5% SLVT (264 of 49,306; 19,569 LVT), 16 scan chains of 505 to 506 flops shift, the
+four-state reset simulation passes, and the floorplan rules hold.
+
+Open: the sign-off of
 a whole `make signoff` run at one commit, the grade's views (`make fast-views`), `--release` on
 the grade and release 2.0 in doc/integration.rst are not done, so release 2.0 is not released.
 Clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little margin. The macro clock-gate
