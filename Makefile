@@ -16,7 +16,8 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final signoff early check-floorplan early-ir ci-flow ci clean cases
+.PHONY: synth floorplan place cts route final signoff early check-floorplan early-ir ci-flow ci clean cases \
+  ci-release ci-eco ci-flow-release ci-proof
 
 synth:
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE) SDF* *_ASAP7_75t_SL' synth
@@ -70,17 +71,44 @@ early-ir:
 	mkdir -p $(WORK)/early_ir
 	ODB=$(PLACED) OUT=$(WORK)/early_ir openroad -exit -no_init scripts/early_ir.tcl
 
+# CI's six groups run side by side, each with its own log under build/ci, and the logs are printed
+# once all have ended. A group that leaves no exit status fails CI. The copies of the sources that
+# the release 1.1 and grade checks read are made first, so that no two groups make them.
+CI_LOGS = $(CURDIR)/build/ci
+CI_GROUPS = ci-release ci-eco ci-grade ci-flow-release ci-flow-grade ci-proof
+
 ci:
+	$(MAKE) --no-print-directory fast-src
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	for group in $(CI_GROUPS); do \
+	  ( $(MAKE) --no-print-directory $$group > $(CI_LOGS)/$$group.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/$$group.status ) & \
+	done; \
+	wait; \
+	status=0; \
+	for group in $(CI_GROUPS); do \
+	  echo "==== $$group"; cat $(CI_LOGS)/$$group.log; \
+	  code=$$(cat $(CI_LOGS)/$$group.status 2>/dev/null || echo none); \
+	  echo "==== $$group: exit status $$code"; \
+	  test "$$code" = 0 || status=1; \
+	done; \
+	exit $$status
+
+ci-release:
 	signoff run signoff/baffin_jnd.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) eco-src
-	signoff run signoff/baffin_jnd_eco.toml --only lock,design,bench,coverage,mutants
 	python3 model/make_cases.py --check
-	$(MAKE) ci-flow
-	$(MAKE) place
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) fast-ci
-	$(MAKE) fast-proof
+
+ci-eco: eco-src
+	signoff run signoff/baffin_jnd_eco.toml --only lock,design,bench,coverage,mutants
+
+ci-flow-release:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+ci-proof: fast-proof
 
 clean:
 	rm -rf $(WORK)

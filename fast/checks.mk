@@ -13,7 +13,7 @@ FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_SIGNED) CHECK_NETLIST=$(FAST_SIGNED)/
   CHECKS_DIR=$(FAST_CHECKS_DIR) DESIGN_FILE=$(FAST_SOURCE)/design.json FUNC_SDC=fast/func.sdc PERIOD_NS=0.833
 
 .PHONY: fast-own-checks fast-own-checks-bad fast-check-floorplan fast-macro-lead fast-early fast-ci-flow fast-ci \
-  fast-signoff fast-views fast-views-check
+  fast-signoff fast-views fast-views-check ci-grade ci-flow-grade
 
 # like own-checks, on the layout as it stands
 fast-own-checks: fast-src
@@ -65,8 +65,13 @@ fast-ci-flow: fast-floorplan
 # CI takes the grade's flow through global placement only, and the early run and the floorplan
 # check read that database, which already holds the taps and the stitched chains.
 fast-ci:
-	$(MAKE) --no-print-directory fast-src
+	$(MAKE) --no-print-directory ci-grade
+	$(MAKE) --no-print-directory ci-flow-grade
+
+ci-grade: fast-src
 	signoff run signoff/baffin_jnd_fast.toml --only lock,design,bench,coverage,mutants
+
+ci-flow-grade: fast-src
 	$(MAKE) --no-print-directory fast-ci-flow
 	$(MAKE) --no-print-directory fast-early FAST_PLACED=$(FAST_RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory fast-check-floorplan FAST_DATABASE=$(FAST_RESULTS)/3_3_place_gp.odb
