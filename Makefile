@@ -16,7 +16,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: synth floorplan place cts route final signoff early check-floorplan early-ir ci-flow ci clean cases \
+.PHONY: all synth floorplan place cts route final signoff early check-floorplan early-ir ci-flow ci clean cases \
   ci-release ci-eco ci-flow-release ci-proof
 
 synth:
@@ -36,6 +36,15 @@ route: cts
 
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
+
+# make alone rebuilds every result from the checkout: the three layouts, signed off with their own
+# checks, and then the hand-off views of release 1.0, release 1.1 and the grade, each checked.
+.DEFAULT_GOAL := all
+all:
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco-views
+	$(MAKE) --no-print-directory fast-views
 
 # Release 1.0 and the 1.2 GHz grade (through its timing ECO) are laid out side by side, on eight
 # threads each. Release 1.0, the release 1.1 ECO on its layout and the grade are then signed off

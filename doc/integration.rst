@@ -381,6 +381,100 @@ register to the current buffer) keeps 66.7 ps at SS where release 1.0 kept
 72.6 ps.
 
 
+Release 2.0, the 1.2 GHz grade
+==============================
+
+Release 2.0 is a second speed grade of the block, for 2160p72: release 1.1's
+function, ports and throughput (512 cycles a block) at 1.2 GHz, a period of
+833 ps at SS (0.63 V, 100 C). It is built from ``fast/``, a folder of patches
+to release 1.1's sources, constraints, flow settings and checks of its own, and
+is signed off by ``signoff/baffin_jnd_fast.toml``. Release 2.0 is commit
+4940ff3 (tag ``v2.0``): run signoff-9 ran ``make signoff`` in a clean clone
+of that commit with an empty home folder, run release-3 ran ``signoff run
+signoff/baffin_jnd_fast.toml --release`` on its layout, and run views-4 wrote
+and checked its views. Figures below come from those runs and are the same as
+those of run fast-signoff-3, which recorded them in ``runs/signoff.csv``.
+
+What stays as in release 1.1:
+
+* The outline (139.27 x 207.90 um), every signal pin with its layer, edge,
+  place and order, and the 24 x 24 um monitor keep-out at the northeast
+  corner. Sign-off compares them with release 1.1's final database and finds
+  no change.
+* Every port's behaviour, cycle for cycle: the grade's two RTL patches make
+  the picture number compare a cycle early and register the search range
+  mask, with no new slice entry and no new latency, and the first ready
+  comes on the same cycle after reset. The twelve bench runs of release 1.1
+  pass on the grade's RTL and netlists, and two formal proofs show each
+  changed group of modules equal to release 1.1 at its ports in every cycle
+  after reset.
+* The chip's port budgets of section Ports and budgets, and the external
+  delays that the block was closed with. The block's own share of each port
+  path is therefore 108 ps shorter than at 941 ps (specification, section
+  1.2 GHz grade). The shift mode stays at 5 ns with its 2.0 ns budget.
+
+What changes for the chip:
+
+.. list-table:: Release 2.0 against release 1.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 2.0
+     - release 1.1
+   * - clock period at SS
+     - 833 ps
+     - 941 ps
+   * - setup / hold slack at SS
+     - +28.7 / +11.9 ps
+     - +66.7 / +10.8 ps
+   * - hold slack at TT / FF
+     - +9.2 / +2.5 ps
+     - +7.7 / +3.5 ps
+   * - clock slew at TT (limit 60 ps)
+     - 58.5 ps
+     - 34.5 ps
+   * - full-load power (estimate)
+     - 59.8 mW, 27.6 mW in the macros
+     - 52.9 mW, 24.6 mW in the macros
+   * - idle and quarter-load power, of full-load standard-cell power
+     - 9.5% and 30.8% of 32.69 mW
+     - 9.0% and 30.4% of 28.74 mW
+   * - static IR drop at TT (estimate)
+     - 0.92%
+     - 2.14%
+   * - supply straps on M9 (the block's supply pins)
+     - 0.48 um wide, three of each net every 8 um, nets alternating every
+       1.333 um
+     - 1.0 um wide, one of each net every 8 um
+   * - scan chains
+     - 16 chains of 505 and 506 flops (8,090)
+     - 16 chains of 504 and 505 flops (8,068)
+   * - placed cells
+     - 49,306 and 9 macros
+     - 48,577 and 9 macros
+
+The M9 straps of the release lie at the same places in the grade's grid, so
+every feed point of section Power grid still lands on a strap of its own net,
+but the grade's abstract has six supply strips of 0.48 um in every 8 um where
+the release has two of 1.0 um. The chip's test program takes the grade's
+chain lengths, since the chains were stitched again on the grade's placement.
+The grade's clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little
+margin: the chip should drive ``clk`` as section Clocking asks and time the
+grade flat at FF with its netlist, parasitics and SDC views.
+
+``make fast-signoff`` lays the grade out through its timing ECO stage
+(``make fast-eco``, which repaired -4.58 ps on the routed block with 52 Vt
+swaps and no routing change) and signs it off with the own checks, and
+``make fast-views`` writes and checks its views in ``build/views_fast/``, as
+section Hand-off views describes for the release, one corner a session. The
+releases still build: ``make signoff`` builds release 1.0 with the stage
+checksums of run signoff-5, then release 1.1 with the databases of run eco-1,
+then the grade, and ``make views`` and ``make eco-views`` give the release
+1.0 and 1.1 views. The views of one grade must not be mixed with the layout of
+another.
+
+
 Open items
 ==========
 
