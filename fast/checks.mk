@@ -85,8 +85,11 @@ fast-signoff: fast-eco
 # hand-off views of the grade, made and checked as views does for the release
 FAST_VIEWS = $(CURDIR)/build/views_fast
 FAST_VIEWS_WORK = $(CURDIR)/build/views_fast_work
-FAST_VIEW_SETTINGS = VIEWS=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK) VIEWS_ORFS='$(FAST_ORFS)'
-FAST_VIEW_RUN = $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEWS_DIR=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK)
+# The views are written from the timing ECO's variant, whose final database is the signed-off one.
+# Run signoff-9 wrote the abstract and Liberty views from the variant fast, before the ECO's Vt
+# swaps, beside the ECO's netlist, parasitics and GDS.
+FAST_VIEW_SETTINGS = VIEWS=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK) VIEWS_ORFS='$(FAST_ECO_ORFS)'
+FAST_VIEW_RUN = $(FAST_ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' VIEWS_DIR=$(FAST_VIEWS) VIEWS_WORK=$(FAST_VIEWS_WORK)
 
 fast-views: fast-eco
 	rm -rf $(FAST_VIEWS) $(FAST_VIEWS_WORK)
