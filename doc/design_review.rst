@@ -354,7 +354,8 @@ That finding is F-1.
      - The grade keeps the specification's external delays (376, 470 and
        424 ps, 470 ps on the other ports), so the block's own share of each
        port path is 108 ps shorter (specification, section 1.2 GHz grade).
-     - the grade's sign-off run, timing in both modes
+     - the grade's sign-off timing in both modes, runs fast-signoff-3 and
+       signoff-9
    * - G-2
      - Registering the header compare with a third slice entry lets the
        current port take configuration word 108 two cycles after word 106
@@ -370,7 +371,8 @@ That finding is F-1.
      - the twelve runs of the locked testbench on the grade's RTL and both
        netlists, the assertions ``number_differences`` and
        ``range_mask_current`` with the faults that break them, and the proof
-       of run fast-proof-1
+       of run fast-proof-1; the bench and gated-flop checks of runs
+       fast-signoff-3 and signoff-9
    * - G-3
      - Scaling the released 15.0 mV drop with the clock gives 16.95 mV
        (2.42%), 0.55 mV under the limit, which about 2 mW more standard-cell
@@ -383,7 +385,8 @@ That finding is F-1.
        early-to-routed factor now about 2.4, not 1.7, so that 1.3% passed the
        release grid (1.04%). The bound was set to 1.0%, which the release grid
        fails and the grade's grid passes (0.51%).
-     - runs fast-grid-1 and the grade's sign-off IR check
+     - run fast-grid-1 and the grade's sign-off IR check (0.92% in runs
+       fast-signoff-3 and signoff-9)
    * - G-4
      - Sign-off holds the registers on port paths within 5% of the period of
        the mean arrival, 41.7 ps at 833 ps. Release trees measured 29 to
@@ -392,7 +395,8 @@ That finding is F-1.
      - The tree step prints the port registers' worst offset against an aim
        of 35 ps, and the macro clock gates are tapped again for the shorter
        period.
-     - the tree step's report and the grade's sign-off clocks check
+     - the tree step's report and the grade's sign-off clocks check (port
+       skew 37.0 ps in runs fast-signoff-3 and signoff-9)
    * - F-1
      - The specification said that with 108 ps less period the classes within
        about 100 ps of the worst fail. Each path loses exactly 108 ps, so a

@@ -389,11 +389,16 @@ function, ports and throughput (512 cycles a block) at 1.2 GHz, a period of
 833 ps at SS (0.63 V, 100 C). It is built from ``fast/``, a folder of patches
 to release 1.1's sources, constraints, flow settings and checks of its own, and
 is signed off by ``signoff/baffin_jnd_fast.toml``. Release 2.0 is commit
-4940ff3 (tag ``v2.0``): run signoff-9 ran ``make signoff`` in a clean clone
-of that commit with an empty home folder, run release-3 ran ``signoff run
-signoff/baffin_jnd_fast.toml --release`` on its layout, and run views-4 wrote
-and checked its views. Figures below come from those runs and are the same as
-those of run fast-signoff-3, which recorded them in ``runs/signoff.csv``.
+c51da5d (tag ``v2.0``). Run signoff-9 ran ``make`` in a clean clone of
+2d3f1cd with an empty home folder, which built the three layouts, signed each
+off with its own checks and wrote the views of each. c51da5d changes only the
+flow variant that ``make fast-views`` reads (signoff-9 wrote the grade's
+abstract and Liberty views from the database before the timing ECO). In the
+same clone at c51da5d, run views-4 wrote the grade's views again and run
+release-3 ran ``signoff run signoff/baffin_jnd_fast.toml --release``, which
+ended in SIGNOFF PASS. Figures below come from those runs and are the same as
+those of run fast-signoff-3, which recorded them in ``runs/signoff.csv``. The
+runs are recorded in ``runs/release-3.rst``.
 
 What stays as in release 1.1:
 
@@ -456,12 +461,23 @@ What changes for the chip:
 
 The M9 straps of the release lie at the same places in the grade's grid, so
 every feed point of section Power grid still lands on a strap of its own net,
-but the grade's abstract has six supply strips of 0.48 um in every 8 um where
-the release has two of 1.0 um. The chip's test program takes the grade's
+but the grade's abstract has 51 VDD and 51 VSS strips of 0.48 um (three of
+each net in every 8 um) where the release has 17 and 16 of 1.0 um. The chip's test program takes the grade's
 chain lengths, since the chains were stitched again on the grade's placement.
 The grade's clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little
 margin: the chip should drive ``clk`` as section Clocking asks and time the
 grade flat at FF with its netlist, parasitics and SDC views.
+
+The grade's Liberty views miss the view check by 0.4 ps (run views-4): every
+input's setup reads 6.2 to 6.4 ps better in the slow view than in flat timing
+without derates, against the check's bound of 6.0 ps. The offset is about the
+same for every input and stood at 5.5 to 5.9 ps in release 1.0 (run views-2);
+its cause is not found. With derates the views differ from flat sign-off by at
+most 34.8 ps (setup at the inputs, SS), 22.4 ps (setup at the inputs, FF),
+15.6 and 8.3 ps (hold at the inputs, SS and FF) and 33.3 and 19.3 ps (hold at
+the outputs, SS and FF). For the grade the chip keeps the margins of section
+Timing views with 23 ps in place of 22 ps for setup at the inputs at FF, or
+times the block's interfaces flat.
 
 ``make fast-signoff`` lays the grade out through its timing ECO stage
 (``make fast-eco``, which repaired -4.58 ps on the routed block with 52 Vt

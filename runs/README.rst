@@ -276,11 +276,24 @@ the core utilization beside it.
      - not read
      - none
      - 7,181 (58.0%)
+   * - `release-3 <release-3.rst>`_ (signoff-9, views-4, release-3, ci-1)
+     - ``make`` in a clean clone of 2d3f1cd: release 1.0 with the checksums of signoff-5, release
+       1.1 with the files of eco-1, the grade with the figures of fast-signoff-3; all three
+       SIGNOFF PASS with own checks; grade ``--release`` SIGNOFF PASS at c51da5d; release views
+       pass, the grade's Liberty view check misses by 0.4 ps; CI with six groups side by side,
+       9 minutes
+     - +28.7
+     - 0
+     - +2.5
+     - not read
+     - none
+     - 7,181 (58.0%)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
-(``signoff run signoff/baffin_jnd_eco.toml --record``); the record check holds later runs within
-2% of them.
+(``signoff run signoff/baffin_jnd_eco.toml --record``), and under ``baffin_jnd_fast`` those of
+fast-signoff-3 (``signoff run signoff/baffin_jnd_fast.toml --record``); the record check holds
+later runs within 2% of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_
 records.

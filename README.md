@@ -8,7 +8,8 @@ the block that the vector points into, and returns a 12-bit JND scale and the up
 finishes one block every 512 cycles. The block is hardened flat in ASAP7 at 941 ps (SS, 0.63 V,
 100 C) with OpenROAD-flow-scripts and the project's own Tcl hooks, and holds 48,539 placed cells
 (release 1.0; 48,577 in release 1.1) and nine SRAM macros (eight 256x64 window banks and one
-2048x39 state store).
+2048x39 state store). Release 2.0 is a 1.2 GHz grade of the same block, signed off at 833 ps in
+the same outline and pins, with 49,306 placed cells.
 
 <img src="runs/signoff-5.png" width="300" alt="routed block, run signoff-5">
 
@@ -18,46 +19,84 @@ northeast corner.
 
 ## Status
 
-### Release 2.0, the 1.2 GHz grade: SIGNOFF PASS, not yet released
+### Release 2.0, the 1.2 GHz grade
 
-The grade (833 ps at SS, release 1.1's function, ports and throughput, the same outline, pins and
-keep-out) is built from `fast/`: patches to release 1.1's sources, its own constraints, flow
-settings (strengthened M8/M9 grid, the tree hook `fast/tree.tcl`), results folder, own checks,
-proofs and the timing ECO stage (`make fast-src`, `fast-final`, `fast-eco`, `fast-signoff`,
-`fast-own-checks`, `fast-views`, `fast-proof`, `fast-ci`). Its configuration is
-`signoff/baffin_jnd_fast.toml`.
+Release 2.0 is commit c51da5d (tag `v2.0`): the block at 1.2 GHz, 833 ps at SS, with release
+1.1's function, ports and throughput, in the same outline, pins, pin order and monitor keep-out.
+It is **signed off**: in run signoff-9, `make` in a clean clone of 2d3f1cd with an empty home
+folder built the three layouts, and the sign-off command ended in SIGNOFF PASS on each, with the
+own checks passing; `signoff run signoff/baffin_jnd_fast.toml --release` ended in SIGNOFF PASS
+on that clone at c51da5d (run release-3). c51da5d changes only the flow variant that `make
+fast-views` reads. The grade's hand-off views are written, but their Liberty check fails by
+0.4 ps (run views-4, below), so `make` does not end cleanly. The grade is built from `fast/`:
+patches to release 1.1's sources, its own constraints, flow settings (a strengthened M8/M9 grid,
+the tree hook `fast/tree.tcl`), results folder, own checks, proofs and a timing ECO stage
+(`make fast-src`, `fast-final`, `fast-eco`, `fast-signoff`, `fast-own-checks`, `fast-views`,
+`fast-proof`, `fast-ci`). Its configuration is `signoff/baffin_jnd_fast.toml`, with a `[frozen]`
+table that holds pins, pin order and outline to release 1.1's final database. What changes for
+the chip (power, supply straps, chain lengths, margins) is in the integration notes, section
+Release 2.0. Figures below come from signoff-9, which gave those that run fast-signoff-3 recorded
+with `--record`, unless the run column names another.
 
 <img src="runs/fast-signoff-3.png" width="300" alt="routed grade, run fast-signoff-3">
 
-In run fast-signoff-3 (a clean clone, `make signoff` at 87e81db for the layout, the timing ECO at
-4793f86) the sign-off command with `--record` ended in **SIGNOFF PASS** on the grade (29 checks):
-setup +28.7 / +96.4 / +127.1 ps and hold +11.9 / +9.2 / +2.5 ps at SS / TT / FF, shift +2.18 ns,
-clock slew 58.5 ps at TT (limit 60), port skew 37.0 ps, IR 0.92%, 49,306 placed cells, 59.8 mW
-(estimate), pins, pin order and outline unchanged against release 1.1. The timing ECO mended the
--4.58 ps of the routed block with 52 Vt swaps and no routing change. Other figures:
+| target | specification or goal | release 2.0 | run |
+|---|---|---|---|
+| clock | 833 ps at SS, 0.63 V, 100 C | met | signoff-9 |
+| testbench | the twelve runs of release 1.1 pass on RTL and netlists | 12 of 12 on RTL, synthesized and final netlist | signoff-9 |
+| faults | each planted fault fails the bench or proof | 6 of 6 (four clock-gate survivors of release 1.1 among them) | signoff-9, fast-mutants-1 |
+| RTL changes keep every port | proof against release 1.1 | both proofs pass | fast-proof-1, ci-1 |
+| setup at SS / TT / FF | slack at least 0 | +28.7 / +96.4 / +127.1 ps | signoff-9 |
+| hold at SS / TT / FF | slack at least 0 | +11.9 / +9.2 / +2.5 ps | signoff-9 |
+| shift mode, 5 ns | slack at least 0 | setup +2.18 ns at SS | signoff-9 |
+| clock slew at TT | at most 60 ps | 58.5 ps | signoff-9 |
+| port registers' clock offset | within 41.7 ps (5%) of the mean arrival | port skew 37.0 ps | signoff-9 |
+| static IR drop | at most 2.5% per rail | 0.92% (estimate) | signoff-9 |
+| early IR at the grade's loads | at most 1.0% (G-3) | 0.27% / 0.51% (VDD / VSS) | fast-grid-1 |
+| full-load power | (recorded) | 59.8 mW, 27.6 mW in the macros (estimate) | signoff-9 |
+| idle power | at most 15% of full-load standard-cell power | 9.5% of 32.69 mW | own checks, signoff-9 |
+| quarter-load power | at most 40% | 30.8% of 32.69 mW | own checks, signoff-9 |
+| gated flops | at least 90% | 91.3% (7,384 of 8,090) | own checks, signoff-9 |
+| SLVT cells | at most 25% | 0.5% (264 of 49,306) | own checks, signoff-9 |
+| scan shift | 16 chains within one flop | 16 chains of 505 and 506 flops shift | own checks, signoff-9 |
+| reset simulation | no unknown control output | passes | own checks, signoff-9 |
+| floorplan rules | as specified | every rule holds | own checks, signoff-9 |
+| frozen pins, pin order, outline | no change against release 1.1 | no change | signoff-9 |
+| placed cells, utilization | about 50,000 | 49,306 and 9 macros, 58.0% | signoff-9 |
+| routing and DRC | no marker | none | signoff-9 |
+| hand-off views | every view check passes | **miss**: abstract and power view pass; the Liberty check fails, input setup 6.2 to 6.45 ps better in the slow view than flat without derates (bound 6.0 ps) | views-4 |
 
-- The grade's RTL (two patches: the picture number compare made a cycle early, the search range
-  mask registered) passes the twelve bench runs of release 1.1 and the grade's six faults, and
-  `make fast-proof` proves both changes equal to release 1.1 at their modules' ports (runs
-  fast-mutants-1, fast-proof-1).
-- Early IR at the grade's loads on its grid: 0.27% / 0.51% (VDD / VSS), bound 1.0% (fast-grid-1).
+The grade's RTL has two patches (the picture number compare made a cycle early, the search range
+mask registered) and five assertions. The routed block read -4.58 ps at SS on 17 endpoints of the
+state slice's entry words; the timing ECO (`make fast-eco`) mended it with 52 Vt swaps on the
+routed database and no routing change (+24.54 ps by its own extraction, +28.7 ps at sign-off).
+The grade's Liberty views miss the project's own view check: without derates every input's setup
+reads 6.2 to 6.45 ps better in the slow view than in flat timing, against a bound of 6.0 ps (run
+views-4). The offset is about the same on every interface, as if the view's clock arrived about
+6 ps later than flat timing has it; release 1.0 showed the same pattern at 5.5 to 5.9 ps (run
+views-2), and its cause is not found. The check and its bound stay as they are, and the
+integration notes, section Release 2.0, give the chip a margin of 23 ps for setup at the inputs at
+FF with the grade's views. In signoff-9 the first form of `make fast-views` wrote the abstract and
+Liberty views from the database before the timing ECO, and the same check failed on it (state in
+setup 21.3 ps off); commit c51da5d fixed that.
 
-The own checks passed on this layout (`make fast-own-checks`, run fast-signoff-3): idle 9.5% and
-quarter load 30.8% of 32.69 mW full-load standard-cell power, 91.3% of flops gated (7,384 of
-8,090), 0.5% SLVT (264 of 49,306; 19,569 LVT), 16 scan chains of 505 to 506 flops shift, the
-four-state reset simulation passes, and the floorplan rules hold.
+Other open items of the grade: clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little
+margin; the macro clock-gate leads at the tree step range from 39.7 to 74.2 ps and did not
+converge to the aim of 58 ps within 3 ps (signoff-9); the port registers' worst offset printed at
+the tree step is -27.0 ps, none beyond the aim of 35 ps.
 
-Open: the sign-off of
-a whole `make signoff` run at one commit, the grade's views (`make fast-views`), `--release` on
-the grade and release 2.0 in doc/integration.rst are not done, so release 2.0 is not released.
-Clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little margin. The macro clock-gate
-leads at the tree step did not converge to 58 ps within 3 ps.
+The runs that decided the grade are fast-place-1 and fast-place-2 (placement at 833 ps before and
+after the RTL patches), fast-grid-1 (the grid), fast-signoff-1 (a clock slew miss on two
+registers hung on trunk nets, mended by `fast/tree.tcl`), fast-signoff-2 (-4.58 ps, which led to
+the ECO stage) and fast-signoff-3.
 
 ### Release 1.1
 
-Release 1.1 is commit ecb2790 (tag `v1.1`). Both releases still build: in run fast-signoff-3 (a
-clean clone of 87e81db, empty home folder) `make signoff` rebuilt release 1.0 with the stage
-checksums of signoff-5, and its sign-off and release 1.1's ended in SIGNOFF PASS. It changes the picture synchroniser alone, as a
+Release 1.1 is commit ecb2790 (tag `v1.1`). Both releases still build: in run signoff-9 (a clean
+clone of 2d3f1cd, empty home folder) `make` rebuilt release 1.0 with the stage checksums of
+signoff-5 and release 1.1 with the files of eco-1 byte for byte, both sign-offs ended in SIGNOFF
+PASS with the own checks passing, and `make views` and `make eco-views` passed every view check
+(runs/release-3.rst). It changes the picture synchroniser alone, as a
 functional ECO on the release 1.0 layout, so that streams two pictures apart at a reset
 resynchronise (interface document, section Search and resynchronisation). At the ports, streams
 whose picture numbers stay two apart after a reset now start within four header compares, where
@@ -166,6 +205,21 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 
 ## Open items and weaknesses
 
+- Release 2.0: the grade's Liberty views fail the project's view check by 0.4 ps (input setup
+  6.2 to 6.45 ps better in the slow view than flat without derates, bound 6.0 ps; run views-4),
+  with a cause not found; `make fast-views` and so `make` end in that failure. The chip keeps the
+  margins of the integration notes (23 ps for setup at the inputs at FF) or times the interfaces
+  flat.
+- Release 2.0: thin margins at sign-off, clock slew 58.5 ps against 60 ps at TT and hold +2.5 ps
+  at FF (signoff-9). The macro clock-gate leads at the tree step (39.7 to 74.2 ps) did not
+  converge to the aim of 58 ps within 3 ps.
+- Release 2.0: the four clock-gate survivors of release 1.1's extra mutant draws are caught by
+  the grade's assertions only in planted copies and the sign-off faults; the sign-off mutants
+  check removes assertions, so in its own draws (seeds 2 and 3) they still count as survivors
+  (run fast-mutants-1).
+- Release 2.0: the early IR figure is a guide only; the early-to-routed factor moved from 1.7 to
+  about 2.4 between placements (specification, section 1.2 GHz grade), and the routed block's
+  0.92% comes from sign-off on typical-only SRAM views (an estimate).
 - Release 1.1: a second reset before the first picture after a reset has started can leave the
   streams four pictures apart, with every result wrong until the next reset (design review R-1
   and R-2, interface document, section Not handled). The 2-bit picture number cannot tell a stream
@@ -217,17 +271,23 @@ The test command is
 
     make ci
 
-which runs `signoff run signoff/baffin_jnd.toml --only lock,design,bench,coverage,mutants`, makes
-the release 1.1 copy of the sources (`make eco-src`) and runs the same checks of
-`signoff/baffin_jnd_eco.toml` on it, checks
-that the vectors in `tests/cases` match their generator, runs the flow through global and detailed
-placement (failing on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply), runs `signoff run --early` on the placed database, and holds the
-placed design to the floorplan and scan rules. It then runs the grade's lock, design, bench,
-coverage and mutants checks, its flow through global placement with `signoff run --early` and the
-floorplan check (`make fast-ci`), and its proofs (`make fast-proof`). `.ci/run` installs what it
-needs and calls it; in a clean clone with an empty home folder it passed in 21 minutes on a
-loaded machine (run fast-signoff-3), so the grade's aim of under 20 minutes is not shown.
+which makes the release 1.1 and grade copies of the sources (`make fast-src`) and then runs six
+groups side by side, each logged to `build/ci/` and printed when all have ended: the lock,
+design, bench, coverage and mutants checks of `signoff/baffin_jnd.toml` with the check that the
+vectors in `tests/cases` match their generator (`ci-release`), the same checks of
+`signoff/baffin_jnd_eco.toml` (`ci-eco`) and of `signoff/baffin_jnd_fast.toml` (`ci-grade`), the
+release flow through global and detailed placement (failing on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply) with `signoff run
+--early` and the floorplan and scan rules on the placed database (`ci-flow-release`), the grade's
+flow through global placement with `signoff run --early` and the floorplan check
+(`ci-flow-grade`), and the grade's proofs (`ci-proof`). A group that fails or leaves no exit
+status fails CI (seen with a group that does not exist, run ci-1). `.ci/run` installs what it
+needs and calls it. In a clean clone of 4940ff3 with an empty home folder it passed in 9 minutes
+while the synthesis of run signoff-9 ran beside it (run ci-1); run in turn, the same checks had
+taken 1,215 s in the CI of the previous landing.
+
+`make` alone (target `all`) rebuilds every result from the checkout: `make signoff`, then
+`make views`, `make eco-views` and `make fast-views`.
 
 `make signoff` builds release 1.0 from a clean checkout to GDS and runs the whole sign-off command
 and the project's own checks on it, then applies the release 1.1 ECO to that layout (`make eco`)
