@@ -471,8 +471,10 @@ grade flat at FF with its netlist, parasitics and SDC views.
 The grade's Liberty views miss the view check by 0.4 ps (run views-4): every
 input's setup reads 6.2 to 6.4 ps better in the slow view than in flat timing
 without derates, against the check's bound of 6.0 ps. The offset is about the
-same for every input and stood at 5.5 to 5.9 ps in release 1.0 (run views-2);
-its cause is not found. With derates the views differ from flat sign-off by at
+same for every input and stood at 5.5 to 5.9 ps in release 1.0 (run views-2).
+On one input, 1.8 ps of it came from the driving cell's delay at ``clk`` in the
+check's one-instance top and 4.6 ps from the view's setup arc, read at a
+different clock slew than the view was written with (run release-3, views-4). With derates the views differ from flat sign-off by at
 most 34.8 ps (setup at the inputs, SS), 22.4 ps (setup at the inputs, FF),
 15.6 and 8.3 ps (hold at the inputs, SS and FF) and 33.3 and 19.3 ps (hold at
 the outputs, SS and FF). For the grade the chip keeps the margins of section

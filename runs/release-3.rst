@@ -126,7 +126,33 @@ Without derates every input's setup reads 6.2 to 6.5 ps better in the slow view,
 hold about 5.1 to 5.5 ps worse and every output's setup about 5 ps worse: an offset of about the
 same size on every interface, as if the view's clock arrived about 6 ps later than flat timing
 has it. In release 1.0 (run views-2) the same pattern stood at 5.5 to 5.9 ps and passed the
-bound of 6.0 ps. Its cause was not found in this run. The check and its bound are left as they
+bound of 6.0 ps.
+
+One path was then read in both sessions of the check without derates (a script outside the
+project, in the same clone, with the check's own reference arrivals), from ``cur_valid`` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - part of the path
+     - flat (routed block)
+     - view in the one-instance top
+   * - delay at the ``clk`` port from the driving cell, capture edge
+     - 23.35 ps, slew 60.95 ps into the routed clock net
+     - 25.17 ps, slew 56.80 ps into the view's pin (13.33 fF)
+   * - setup of the input against ``clk`` at the block's pin
+     - 9.11 ps (data 270.70 ps, early clock insertion 280.74 ps to
+       ``u_cur_slice/entry_word[3]``, register setup 19.15 ps)
+     - 4.52 ps (the view's setup arc)
+   * - slack
+     - 123.64 ps
+     - 130.09 ps
+
+Of the 6.44 ps, 1.82 ps comes from the port delay (the driving cell sees a lumped pin in the top
+and the routed net flat) and 4.59 ps from the view's setup arc, which reads the clock at a slew of
+56.8 ps where the view was written with 61.0 to 63.3 ps and flat timing captures with the early
+clock. How the 4.59 ps splits between the clock slew and the early clock was not measured. The check and its bound are left as they
 are, so ``make fast-views`` and ``make`` end in this failure, and the grade's views are a listed
 miss. The margins that the integration notes give the chip for the views hold for the grade's
 differences with derates, except setup at the inputs at FF (22.4 ps against 22 ps), for which the

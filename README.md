@@ -74,7 +74,9 @@ The grade's Liberty views miss the project's own view check: without derates eve
 reads 6.2 to 6.45 ps better in the slow view than in flat timing, against a bound of 6.0 ps (run
 views-4). The offset is about the same on every interface, as if the view's clock arrived about
 6 ps later than flat timing has it; release 1.0 showed the same pattern at 5.5 to 5.9 ps (run
-views-2), and its cause is not found. The check and its bound stay as they are, and the
+views-2). On `cur_valid`, 1.8 ps of the 6.4 ps came from the driving cell's delay at `clk` in the
+check's one-instance top and 4.6 ps from the view's setup arc, read at another clock slew than
+the view was written with; the split of the latter was not measured. The check and its bound stay as they are, and the
 integration notes, section Release 2.0, give the chip a margin of 23 ps for setup at the inputs at
 FF with the grade's views. In signoff-9 the first form of `make fast-views` wrote the abstract and
 Liberty views from the database before the timing ECO, and the same check failed on it (state in
@@ -207,7 +209,8 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 
 - Release 2.0: the grade's Liberty views fail the project's view check by 0.4 ps (input setup
   6.2 to 6.45 ps better in the slow view than flat without derates, bound 6.0 ps; run views-4),
-  with a cause not found; `make fast-views` and so `make` end in that failure. The chip keeps the
+  mostly from the view's setup arcs (4.6 of 6.4 ps on `cur_valid`); `make fast-views` and so
+  `make` end in that failure. The chip keeps the
   margins of the integration notes (23 ps for setup at the inputs at FF) or times the interfaces
   flat.
 - Release 2.0: thin margins at sign-off, clock slew 58.5 ps against 60 ps at TT and hold +2.5 ps
