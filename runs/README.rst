@@ -276,12 +276,12 @@ the core utilization beside it.
      - not read
      - none
      - 7,181 (58.0%)
-   * - `release-3 <release-3.rst>`_ (signoff-9, views-4, release-3, ci-1)
+   * - `release-3 <release-3.rst>`_ (signoff-9, views-4, release-3, ci-1, ci-2)
      - ``make`` in a clean clone of 2d3f1cd: release 1.0 with the checksums of signoff-5, release
        1.1 with the files of eco-1, the grade with the figures of fast-signoff-3; all three
        SIGNOFF PASS with own checks; grade ``--release`` SIGNOFF PASS at c51da5d; release views
        pass, the grade's Liberty view check misses by 0.4 ps; CI with six groups side by side,
-       9 minutes
+       8 to 9 minutes
      - +28.7
      - 0
      - +2.5

@@ -180,3 +180,8 @@ side for the first time, passed in 8 minutes 58 seconds, while the synthesis and
 earlier start of signoff-9 ran beside it (stopped and started again at 2d3f1cd, which adds only
 the target ``all``). In the same clone, ``make ci CI_GROUPS=ci-no-such-group`` failed (exit
 status 2: the group's make had no rule, and its status 2 failed CI).
+
+ci-2: ``.ci/run`` in a clean clone of 41186f7 (the release records of this file, before its
+view analysis) with an empty home folder passed in 7 minutes 57 seconds, every group with exit
+status 0. The machine ran nothing else, except the two timing sessions of the view analysis
+above (four threads, about two minutes) at its start.

@@ -285,9 +285,10 @@ constraint that matches nothing, an illegal macro or an unconnected supply) with
 flow through global placement with `signoff run --early` and the floorplan check
 (`ci-flow-grade`), and the grade's proofs (`ci-proof`). A group that fails or leaves no exit
 status fails CI (seen with a group that does not exist, run ci-1). `.ci/run` installs what it
-needs and calls it. In a clean clone of 4940ff3 with an empty home folder it passed in 9 minutes
-while the synthesis of run signoff-9 ran beside it (run ci-1); run in turn, the same checks had
-taken 1,215 s in the CI of the previous landing.
+needs and calls it. In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
+on a machine that ran nothing else but two short timing sessions at its start (run ci-2), and in
+9 minutes at 4940ff3 beside the synthesis of run signoff-9 (run ci-1); run in turn, the same
+checks had taken 1,215 s in the CI of the previous landing.
 
 `make` alone (target `all`) rebuilds every result from the checkout: `make signoff`, then
 `make views`, `make eco-views` and `make fast-views`.
