@@ -129,9 +129,19 @@ Timing views
 ------------
 
 Each Liberty view was written in a session with its own corner alone. The
-ports carry no driving cell, because the chip drives ``clk`` and every input
-with its own cells, but each input was timed with the slew that
-``BUFx4_ASAP7_75t_R`` gives it in sign-off.
+chip drives ``clk`` and every input with its own cells, whose delay must not
+be in the views. Each data input was timed with the slew that
+``BUFx4_ASAP7_75t_R`` gives it in sign-off, without the cell. The clock tree
+was timed from that cell driving the block's ``clk`` net, as in flat timing,
+and the cell's delay up to the tree's first buffer (23.4 ps at SS and 10.5 ps
+at FF on the grade) was then taken out of every ``clk`` arc, so that the arcs
+count from the ``clk`` pin. The views up to release 2.0 were timed from an
+ideal ramp at ``clk`` instead, which OpenSTA delays and degrades along the
+block's net, and their clock ran 4.3 to 4.7 ps late (run views-5). The views
+still model ``clk`` as a lumped capacitance, into which the chip's cell is
+about 1.8 ps (SS) and 0.7 ps (FF) slower than into the routed net, so for a
+cell-driven clock the views read input setup that much better and input hold
+that much worse than flat timing.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which lies a fixed time after the edge at the ``clk`` pin. The check times the
@@ -155,8 +165,8 @@ block's reference register, as sign-off does.
      - 333.2
      - 193.7
 
-Without derates the views agree with flat timing within 6 ps on every
-interface, hold at the outputs aside. OpenSTA writes the views without the
+Without derates the views agree with flat timing within 2 ps on every
+interface, hold at the outputs aside (run views-6). OpenSTA writes the views without the
 block's 5% derate for on-chip variation, and with the latest clock-to-output
 arrival alone. A derate that the chip sets on the block's instance covers the
 clock-to-output arcs for setup. It does not reach the setup and hold arcs of
@@ -165,22 +175,35 @@ read better in the views than in flat sign-off. The chip keeps the margins
 below on paths to and from the block, or times those paths flat with the
 netlist, parasitics and SDC views.
 
-.. list-table:: Margins for the views, largest difference to flat sign-off in run views-2 on the layout of signoff-5, rounded up
+.. list-table:: Margins for the views, largest difference to flat sign-off in run views-6, rounded up
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 15 15 15 15
 
    * - check
-     - SS (ps)
-     - FF (ps)
+     - releases 1.0, 1.1, SS (ps)
+     - releases 1.0, 1.1, FF (ps)
+     - release 2.0.1, SS (ps)
+     - release 2.0.1, FF (ps)
    * - setup at the inputs
-     - 35
-     - 22
-   * - hold at the inputs
+     - 30
      - 18
-     - 9
+     - 31
+     - 19
+   * - hold at the inputs
+     - 24
+     - 14
+     - 21
+     - 13
    * - hold at the outputs
-     - 42
-     - 26
+     - 37
+     - 21
+     - 29
+     - 15
+
+Against the views of run views-2, which the chip may hold for release 1.0,
+setup at the inputs needs 5 ps less and hold at the inputs 6 ps more at SS
+(4 ps less and 5 ps more at FF), since the old views' late clock made input
+setup read better and input hold worse.
 
 The Liberty views time the functional mode only, with ``scan_en`` held at 0.
 Shift mode is timed flat with the netlist, parasitics and shift SDC view.
@@ -468,18 +491,8 @@ The grade's clock slew (58.5 of 60 ps) and hold at FF (+2.5 ps) leave little
 margin: the chip should drive ``clk`` as section Clocking asks and time the
 grade flat at FF with its netlist, parasitics and SDC views.
 
-The grade's Liberty views miss the view check by 0.4 ps (run views-4): every
-input's setup reads 6.2 to 6.4 ps better in the slow view than in flat timing
-without derates, against the check's bound of 6.0 ps. The offset is about the
-same for every input and stood at 5.5 to 5.9 ps in release 1.0 (run views-2).
-On one input, 1.8 ps of it came from the driving cell's delay at ``clk`` in the
-check's one-instance top and 4.6 ps from the view's setup arc, read at a
-different clock slew than the view was written with (run release-3, views-4). With derates the views differ from flat sign-off by at
-most 34.8 ps (setup at the inputs, SS), 22.4 ps (setup at the inputs, FF),
-15.6 and 8.3 ps (hold at the inputs, SS and FF) and 33.3 and 19.3 ps (hold at
-the outputs, SS and FF). For the grade the chip keeps the margins of section
-Timing views with 23 ps in place of 22 ps for setup at the inputs at FF, or
-times the block's interfaces flat.
+Release 2.0's Liberty views missed the view check by 0.4 ps (run views-4)
+and are replaced by those of release 2.0.1 (below).
 
 ``make fast-signoff`` lays the grade out through its timing ECO stage
 (``make fast-eco``, which repaired -4.58 ps on the routed block with 52 Vt
@@ -491,6 +504,53 @@ checksums of run signoff-5, then release 1.1 with the databases of run eco-1,
 then the grade, and ``make views`` and ``make eco-views`` give the release
 1.0 and 1.1 views. The views of one grade must not be mixed with the layout of
 another.
+
+
+Release 2.0.1, the grade's views
+================================
+
+Release 2.0.1 is the current hand-off of the 1.2 GHz grade. Its layout is
+release 2.0's, the databases of run signoff-9, and only its Liberty views are
+new. Every ``clk`` arc of them counts from the ``clk`` pin with the tree timed
+from a cell, as section Timing views describes. Release 2.0's views were timed
+from an ideal ramp at ``clk``, which made their clock 4.66 ps (SS) and
+4.30 ps (FF) later than flat timing has it, so their input setup arcs were
+optimistic and their input hold and output setup arcs pessimistic by as much
+(run views-5). The abstract, the power view, the netlist, parasitics, GDS and
+SDC views are unchanged, and the views of releases 1.0 and 1.1 were written
+again with the same change from their own unchanged databases (run views-6).
+
+.. list-table:: Difference of the slow and fast Liberty views to flat timing, the grade, ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - check
+     - without derates, release 2.0
+     - without derates, release 2.0.1
+     - with derates, release 2.0.1
+   * - setup at the inputs, SS / FF
+     - +6.5 / +5.0
+     - +1.8 / +0.7
+     - +30.2 / +18.1
+   * - hold at the inputs, SS / FF
+     - -5.5 / -4.7
+     - -0.6 / -0.2
+     - +20.2 / +12.2
+   * - setup at the outputs, SS / FF
+     - -5.3 / -4.5
+     - -0.5 / +0.2
+     - -0.5 / +0.2
+   * - hold at the outputs, SS / FF
+     - +35.0 / +20.3
+     - +30.1 / +15.8
+     - +28.6 / +15.0
+
+A positive figure reads better in the view. For the grade the chip keeps the
+margins of section Timing views for release 2.0.1: 31 and 19 ps for setup at
+the inputs at SS and FF, where release 2.0 asked 23 ps at FF, and 21 and 13 ps
+for hold at the inputs, where release 2.0 asked 18 and 9 ps. Release 2.0.1 is
+commit 0d4eb96 (tag ``v2.0.1``), signed off again with ``--release`` in run
+release-4, and the runs are recorded in ``runs/views-5.rst``.
 
 
 Open items

@@ -288,6 +288,17 @@ the core utilization beside it.
      - not read
      - none
      - 7,181 (58.0%)
+   * - `views-5 <views-5.rst>`_ (views-5, views-6, release-4)
+     - the grade's view miss traced to the ideal ramp at ``clk`` in the writer (clock 4.66 ps late
+       at SS); writer times the tree from the driving cell and moves every clk arc by its delay;
+       views of the three releases written again from signoff-9's databases, every view check
+       passes (input setup within 1.8 ps of flat); grade ``--release`` at 0d4eb96
+     - +28.7
+     - 0
+     - +2.5
+     - not read
+     - none
+     - 7,181 (58.0%)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1

@@ -19,6 +19,24 @@ northeast corner.
 
 ## Status
 
+### Release 2.0.1, the grade's views
+
+Release 2.0.1 is commit 0d4eb96 (tag `v2.0.1`) and the current hand-off of the 1.2 GHz grade. Its
+layout is release 2.0's (the databases of run signoff-9) and only its Liberty views are new, so
+for the chip only the views and the margins that go with them change. The writer
+(`flow/views.tcl`) now times the clock tree from the constraints' `BUFx4_ASAP7_75t_R` driving
+`clk` and takes that cell's delay up to the tree's first buffer out of every `clk` arc. Release
+2.0's views had been timed from an ideal ramp at `clk`, which made their clock 4.66 ps (SS) and
+4.30 ps (FF) late, and their input setup that much optimistic (run views-5). In run views-6,
+`make views`, `make eco-views` and `make fast-views` in the clean clone of signoff-9 at 0d4eb96
+passed every view check for the three releases, input setup now within 1.8 ps of flat timing
+without derates (bound 6.0 ps). `signoff run signoff/baffin_jnd_fast.toml --release` ended in
+SIGNOFF PASS there (run release-4). The chip margins for the views are recomputed in the
+integration notes, sections Timing views and Release 2.0.1: for the grade 31 and 19 ps for setup
+at the inputs (SS, FF; release 2.0 asked 23 ps at FF) and 21 and 13 ps for hold at the inputs.
+The residual 1.8 ps (SS) and 0.7 ps (FF) is Liberty's lumped pin capacitance at `clk`, into which
+a cell is slower than into the routed net. Records: `runs/views-5.rst`.
+
 ### Release 2.0, the 1.2 GHz grade
 
 Release 2.0 is commit c51da5d (tag `v2.0`): the block at 1.2 GHz, 833 ps at SS, with release
@@ -27,8 +45,8 @@ It is **signed off**: in run signoff-9, `make` in a clean clone of 2d3f1cd with 
 folder built the three layouts, and the sign-off command ended in SIGNOFF PASS on each, with the
 own checks passing; `signoff run signoff/baffin_jnd_fast.toml --release` ended in SIGNOFF PASS
 on that clone at c51da5d (run release-3). c51da5d changes only the flow variant that `make
-fast-views` reads. The grade's hand-off views are written, but their Liberty check fails by
-0.4 ps (run views-4, below), so `make` does not end cleanly. The grade is built from `fast/`:
+fast-views` reads. Release 2.0's Liberty views failed the view check by 0.4 ps (run views-4) and
+are replaced by release 2.0.1's. The grade is built from `fast/`:
 patches to release 1.1's sources, its own constraints, flow settings (a strengthened M8/M9 grid,
 the tree hook `fast/tree.tcl`), results folder, own checks, proofs and a timing ECO stage
 (`make fast-src`, `fast-final`, `fast-eco`, `fast-signoff`, `fast-own-checks`, `fast-views`,
@@ -38,7 +56,7 @@ the chip (power, supply straps, chain lengths, margins) is in the integration no
 Release 2.0. Figures below come from signoff-9, which gave those that run fast-signoff-3 recorded
 with `--record`, unless the run column names another.
 
-<img src="runs/fast-signoff-3.png" width="300" alt="routed grade, run fast-signoff-3">
+<img src="runs/fast-signoff-3.png" width="300" alt="routed grade, run fast-signoff-3, drawn again from signoff-9 byte for byte">
 
 | target | specification or goal | release 2.0 | run |
 |---|---|---|---|
@@ -64,21 +82,14 @@ with `--record`, unless the run column names another.
 | frozen pins, pin order, outline | no change against release 1.1 | no change | signoff-9 |
 | placed cells, utilization | about 50,000 | 49,306 and 9 macros, 58.0% | signoff-9 |
 | routing and DRC | no marker | none | signoff-9 |
-| hand-off views | every view check passes | **miss**: abstract and power view pass; the Liberty check fails, input setup 6.2 to 6.45 ps better in the slow view than flat without derates (bound 6.0 ps) | views-4 |
+| hand-off views | every view check passes | release 2.0: abstract and power view pass, the Liberty check failed (input setup 6.2 to 6.45 ps better in the slow view than flat without derates, bound 6.0 ps); release 2.0.1: every check passes, within 1.8 ps | views-4, views-6 |
 
 The grade's RTL has two patches (the picture number compare made a cycle early, the search range
 mask registered) and five assertions. The routed block read -4.58 ps at SS on 17 endpoints of the
 state slice's entry words; the timing ECO (`make fast-eco`) mended it with 52 Vt swaps on the
 routed database and no routing change (+24.54 ps by its own extraction, +28.7 ps at sign-off).
-The grade's Liberty views miss the project's own view check: without derates every input's setup
-reads 6.2 to 6.45 ps better in the slow view than in flat timing, against a bound of 6.0 ps (run
-views-4). The offset is about the same on every interface, as if the view's clock arrived about
-6 ps later than flat timing has it; release 1.0 showed the same pattern at 5.5 to 5.9 ps (run
-views-2). On `cur_valid`, 1.8 ps of the 6.4 ps came from the driving cell's delay at `clk` in the
-check's one-instance top and 4.6 ps from the view's setup arc, read at another clock slew than
-the view was written with; the split of the latter was not measured. The check and its bound stay as they are, and the
-integration notes, section Release 2.0, give the chip a margin of 23 ps for setup at the inputs at
-FF with the grade's views. In signoff-9 the first form of `make fast-views` wrote the abstract and
+Release 2.0's Liberty views missed the project's own view check by 0.4 ps (run views-4); the
+cause (an ideal ramp at `clk` in the writer) and release 2.0.1's views are described above. In signoff-9 the first form of `make fast-views` wrote the abstract and
 Liberty views from the database before the timing ECO, and the same check failed on it (state in
 setup 21.3 ps off); commit c51da5d fixed that.
 
@@ -207,12 +218,12 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 
 ## Open items and weaknesses
 
-- Release 2.0: the grade's Liberty views fail the project's view check by 0.4 ps (input setup
-  6.2 to 6.45 ps better in the slow view than flat without derates, bound 6.0 ps; run views-4),
-  mostly from the view's setup arcs (4.6 of 6.4 ps on `cur_valid`); `make fast-views` and so
-  `make` end in that failure. The chip keeps the
-  margins of the integration notes (23 ps for setup at the inputs at FF) or times the interfaces
-  flat.
+- Release 2.0.1: the Liberty views model `clk` as a lumped capacitance, so for a chip that drives
+  it with a cell they still read input setup about 1.8 ps (SS) and 0.7 ps (FF) better and input
+  hold as much worse than flat timing (run views-5); the margins of the integration notes cover
+  it. The views' clk arcs are moved by the driving cell's delay after `write_timing_model`, a
+  step of the project's writer, since `write_timing_model` left out a negative clock source latency
+  that was tried first (run views-5).
 - Release 2.0: thin margins at sign-off, clock slew 58.5 ps against 60 ps at TT and hold +2.5 ps
   at FF (signoff-9). The macro clock-gate leads at the tree step (39.7 to 74.2 ps) did not
   converge to the aim of 58 ps within 3 ps.
