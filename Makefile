@@ -129,3 +129,4 @@ cases:
 include flow/backend_targets.mk
 include eco/eco.mk
 include fast/fast.mk
+include fast_lp/fast_lp.mk

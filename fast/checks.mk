@@ -34,9 +34,9 @@ fast-own-checks-bad: fast-src
 	! PERIOD_NS=0,833 scripts/activity.sh $(FAST_RESULTS)/1_2_yosys.v $(FAST_CHECKS_DIR)/bad/activity
 	! FUNC_SDC=$(FAST_CHECKS_DIR)/bad/none.sdc scripts/power_summary.tcl $(FAST_RESULTS)/1_2_yosys.v $(FAST_CHECKS_DIR)/activity
 	test -f "$(FAST_DATABASE)" && test -f $(FAST_RESULTS)/2_1_floorplan.odb
-	printf 'include $(CURDIR)/fast/config.mk\nexport MAX_ROUTING_LAYER = M9\n' > $(FAST_CHECKS_DIR)/bad/config.mk
+	printf 'include $(CURDIR)/$(FAST_CONFIG)\nexport MAX_ROUTING_LAYER = M9\n' > $(FAST_CHECKS_DIR)/bad/config.mk
 	! ODB=$(FAST_DATABASE) CONFIG=$(FAST_CHECKS_DIR)/bad/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
-	! ODB=$(FAST_RESULTS)/2_1_floorplan.odb CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	! ODB=$(FAST_RESULTS)/2_1_floorplan.odb CONFIG=$(FAST_CONFIG) openroad -exit -no_init scripts/check_floorplan.tcl
 	@echo "own checks of the grade: every check failed on its bad input"
 
 # on the signed-off database once there is one, else on the routed, the placed or the globally
@@ -45,7 +45,7 @@ FAST_DATABASE = $(firstword $(wildcard $(FAST_SIGNED)/6_final.odb \
   $(addprefix $(FAST_RESULTS)/,6_final.odb 3_place.odb 3_3_place_gp.odb)))
 
 fast-check-floorplan:
-	ODB=$(FAST_DATABASE) CONFIG=fast/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+	ODB=$(FAST_DATABASE) CONFIG=$(FAST_CONFIG) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # a figure, not a check
 fast-macro-lead:
@@ -54,7 +54,7 @@ fast-macro-lead:
 FAST_PLACED = $(FAST_RESULTS)/3_place.odb
 
 fast-early:
-	signoff run signoff/baffin_jnd_fast.toml --early $(FAST_PLACED)
+	signoff run $(FAST_SIGNOFF) --early $(FAST_PLACED)
 
 # synthesis through global placement, held to the same rules as ci-flow
 fast-ci-flow: fast-floorplan
@@ -69,7 +69,7 @@ fast-ci:
 	$(MAKE) --no-print-directory ci-flow-grade
 
 ci-grade: fast-src
-	signoff run signoff/baffin_jnd_fast.toml --only lock,design,bench,coverage,mutants
+	signoff run $(FAST_SIGNOFF) --only lock,design,bench,coverage,mutants
 
 ci-flow-grade: fast-src
 	$(MAKE) --no-print-directory fast-ci-flow
@@ -78,7 +78,7 @@ ci-flow-grade: fast-src
 
 fast-signoff: fast-eco
 	status=0; \
-	signoff run signoff/baffin_jnd_fast.toml || status=1; \
+	signoff run $(FAST_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory fast-own-checks || status=1; \
 	exit $$status
 

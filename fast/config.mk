@@ -2,7 +2,8 @@
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../flow/config.mk
 
 GRADE_DIR := $(PROJECT_DIR)/fast
-export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/build/fast/src/design.json"))["files"]))'))
+GRADE_SOURCE ?= build/fast/src
+export VERILOG_FILES := $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/$(GRADE_SOURCE)/design.json"))["files"]))'))
 
 # synthesis
 export SDC_FILE = $(GRADE_DIR)/func.sdc

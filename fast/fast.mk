@@ -1,6 +1,10 @@
 # the 1.2 GHz grade: release 1.1's sources with the grade's patches, in a folder of their own
+# Release 2.1 runs these targets again with its own sources, patches, configuration and folders
+# (fast_lp/fast_lp.mk).
 FAST_SOURCE = build/fast/src
 FAST_PATCHES = $(sort $(wildcard fast/*.patch))
+FAST_CONFIG = fast/config.mk
+FAST_SIGNOFF = signoff/baffin_jnd_fast.toml
 
 .PHONY: fast-src
 
@@ -16,7 +20,7 @@ $(FAST_SOURCE)/.patched: $(FAST_PATCHES) $(ECO_SOURCE)/.patched
 FAST_WORK = $(CURDIR)/build/fast/flow
 FAST_RESULTS = $(FAST_WORK)/results/asap7/baffin_jnd/fast
 FAST_LOGS = $(FAST_WORK)/logs/asap7/baffin_jnd/fast
-FAST_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fast/config.mk \
+FAST_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FAST_CONFIG) \
   WORK_HOME=$(FAST_WORK) FLOW_VARIANT=fast NUM_CORES=$(NUM_CORES)
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-route fast-final
@@ -60,7 +64,7 @@ fast-redo-%:
 # and the flow's final step then writes the database, netlist, parasitics and GDS of the variant.
 FAST_ECO_RESULTS = $(FAST_WORK)/results/asap7/baffin_jnd/fast_eco
 FAST_ECO_STEPS = $(FAST_WORK)/timing_eco
-FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/fast/config.mk \
+FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FAST_CONFIG) \
   WORK_HOME=$(FAST_WORK) FLOW_VARIANT=fast_eco NUM_CORES=$(NUM_CORES)
 
 .PHONY: fast-eco
