@@ -299,6 +299,16 @@ the core utilization beside it.
      - not read
      - none
      - 7,181 (58.0%)
+   * - `power-breakdown-1 <power-breakdown-1.rst>`_
+     - release 2.0's power on signoff-9's grade database by group and by top-level instance,
+       three loads: 32.687 mW of standard cells at full load, engines and their trees 68%, clock
+       tree 31.8%, remainder 0.003 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
