@@ -80,14 +80,15 @@ early-ir:
 	mkdir -p $(WORK)/early_ir
 	ODB=$(PLACED) OUT=$(WORK)/early_ir openroad -exit -no_init scripts/early_ir.tcl
 
-# CI's six groups run side by side, each with its own log under build/ci, and the logs are printed
+# CI's eight groups run side by side, each with its own log under build/ci, and the logs are printed
 # once all have ended. A group that leaves no exit status fails CI. The copies of the sources that
 # the release 1.1 and grade checks read are made first, so that no two groups make them.
 CI_LOGS = $(CURDIR)/build/ci
-CI_GROUPS = ci-release ci-eco ci-grade ci-flow-release ci-flow-grade ci-proof
+CI_GROUPS = ci-release ci-eco ci-grade ci-lp ci-flow-release ci-flow-grade ci-flow-lp ci-proof
 
 ci:
 	$(MAKE) --no-print-directory fast-src
+	$(MAKE) --no-print-directory lp-src
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	for group in $(CI_GROUPS); do \

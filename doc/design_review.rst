@@ -405,3 +405,62 @@ That finding is F-1.
      - low
      - The sentence is corrected.
      - the specification, section 1.2 GHz grade
+
+
+Power recovery
+==============
+
+The plan of release 2.1, the grade's power recovery, was reviewed once before
+the work, against the requirements, the plan and release 2.0's sign-off
+figures and the kit's typical Liberty leakage values, and the plan carried
+the fixes of P-1 to P-4 before any measure was chosen.
+
+.. list-table:: Power recovery findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Release 2.0's flow ended at -4.58 ps at SS, and its +28.7 ps exists
+       only after the timing ECO's 52 Vt swaps on its own routed database. A
+       new layout on changed RTL ends near -4.6 ps, so a plan that spends
+       release 2.0's slack fails setup at sign-off.
+     - high
+     - Every new layout goes through the grade's timing ECO stage on its own
+       routed database, its power is measured after that stage, and the
+       slack that a recovery step spends is read on that layout.
+     - the sign-off run of release 2.1 and its timing ECO's record
+   * - P-2
+     - The target needs 3.29 mW. The idle run, which holds every leakage and
+       free-running clock figure, reads 3.11 mW, and the 264 SLVT cells leak
+       about 6 uW at TT, so Vt and leakage measures cannot reach it.
+     - medium
+     - At least 3 mW must come from switching power in the logic that works
+       at full load. Vt changes count only as leakage at the hot corner, and
+       a shortfall of the justified measures stands as a listed miss.
+     - the breakdown of run power-breakdown-1 and the specification's table
+       of measures
+   * - P-3
+     - Sign-off's standard-cell share is 32.25 mW, not the power script's
+       32.69 mW. A design exactly at 29.4 mW by the script scales to
+       56.56 mW in sign-off, under a goal of 56.6 mW built from rounded
+       figures only by 0.04 mW.
+     - low
+     - The goal is built from sign-off's own unrounded figures: 59.846 mW
+       less 10% of 32.25 mW, at most 56.62 mW. Each figure is held to its own
+       baseline.
+     - the ``power_mw`` goal in ``signoff/baffin_jnd_fast_lp.toml``
+   * - P-4
+     - A breakdown by the units of the plan's list leaves out the
+       configuration decoder, the current buffer, the minimum select, the
+       result queue, the clock gates and the reset tree, about 8,300 of
+       38,000 synthesized cells, some of which switch in every cycle at full
+       load.
+     - low
+     - The breakdown covers every top-level instance and the clock network,
+       with a remainder row below a few percent.
+     - run power-breakdown-1 (remainder 0.003 mW of 32.69 mW)

@@ -10,3 +10,13 @@ LP_SETTINGS = FAST_SOURCE=$(LP_SOURCE) \
 
 lp-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-$* $(LP_SETTINGS)
+
+# release 2.1's CI groups: its function checks, and its flow through global placement with the
+# early sign-off run and the floorplan check
+.PHONY: ci-lp ci-flow-lp
+
+ci-lp:
+	$(MAKE) --no-print-directory ci-grade $(LP_SETTINGS)
+
+ci-flow-lp:
+	$(MAKE) --no-print-directory ci-flow-grade $(LP_SETTINGS)
