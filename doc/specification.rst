@@ -1314,3 +1314,138 @@ itself confirms that the grade drops in. The targets of the Verification
 section apply unchanged, with the period of 833 ps, the macro loads above and
 a die area of at most 29,000 um\ :sup:`2`. The final figures of the grade are
 those of its sign-off run.
+
+
+Power recovery of the 1.2 GHz grade
+===================================
+
+Release 2.1 is the 1.2 GHz grade with less power at full load. It keeps
+release 2.0's function, ports, throughput, outline, pins, pin order and
+monitor keep-out at 833 ps, and drops into the same place in the chip. Its
+full-load standard-cell power, by the power summary with the workload
+activity at TT, must be at most 29.4 mW, 10% below release 2.0's 32.69 mW.
+Sign-off's own figure ``power_mw`` must be at most 56.62 mW (release 2.0's
+59.846 mW less 10% of its 32.25 mW standard-cell share), and every other
+limit of the grade holds as before: idle at most 15% and quarter load at most
+40% of the new full-load standard-cell power, at least 90% gated flops, SLVT
+at most 25% of the cells, 512 cycles a block.
+
+Where the power goes
+--------------------
+
+Release 2.0's signed-off database, broken down with the workload activity by
+``scripts/power_breakdown.tcl`` (run power-breakdown-1):
+
+.. list-table:: Release 2.0 at full load, standard cells, TT
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - part
+     - power (mW)
+     - share
+   * - SAD engines (16), cells
+     - 15.97
+     - 48.9%
+   * - clock trees behind the engines' gates
+     - 6.17
+     - 18.9%
+   * - rest of the clock tree (root, other gates, dummy loads)
+     - 4.23
+     - 12.9%
+   * - distribution, current buffer, aligner, minimum select
+     - 4.01
+     - 12.3%
+   * - sequencer, bank ports, window writer
+     - 0.70
+     - 2.1%
+   * - repair buffers at the top
+     - 0.66
+     - 2.0%
+   * - every other unit, the clock gates and the port buffers
+     - 0.94
+     - 2.9%
+   * - total
+     - 32.69
+     - 100%
+
+By group, registers draw 12.87 mW, the clock network 10.52 mW and the
+combinational logic 9.31 mW. Leakage is 0.04 mW. The idle load reads
+3.11 mW, almost all of it the free-running root of the tree and the ungated
+flops, so the saving has to come from switching at full load. The engines'
+gates are open for a block and its drain, which at full load is every cycle.
+
+Each engine registered its own copy of its group's 64-bit current row and of
+a 64-bit window of the group's 88-bit reference segment, 2,048 operand flops
+for 608 distinct bits, and each carried its own valid, first and last bits,
+gate register and clock gate, although the four engines of a group see the
+same valid bits in every cycle.
+
+Measures
+--------
+
+.. list-table:: Measures of release 2.1
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - measure
+     - change
+     - saving (mW)
+     - how the limits are kept
+   * - shared operand stage
+     - Each group of four engines has one operand stage (88-bit segment,
+       64-bit row, valid, first, last) and one clock gate in
+       ``jnd_distribution``. The engines keep their differences, adder tree
+       and accumulator, clocked by their group's gate. 6,590 flops are
+       synthesized in place of 8,176.
+     - 3.5 to 3.7 in the cells, 2 to 3 in the tree
+     - The stage sits where each engine's operand registers were, so every
+       engine computes the same values in the same cycles and no port
+       changes. The group's gate has the registered enable that each engine
+       had.
+   * - sequencer gate
+     - The sequencer's next-block, block and result registers (112 flops) go
+       behind a new gate, opened from the read step a cycle ahead of any
+       start or end of a block.
+     - about 0.2
+     - The registers load only when a block starts or ends, and the gate is
+       open in those cycles. The gate keeps the gated share at 91.1% (89.4%
+       without it).
+
+The savings in the cells come from the synthesized netlists of both
+releases with their own activity runs, without tree or parasitics (17.66 mW
+in place of 21.36 mW): registers fall from 11.57 to 8.03 mW, and the
+combinational logic rises from 8.23 to 8.50 mW because each operand bit now
+drives four engines. The tree's share is estimated from the 6.17 mW behind the
+engines' gates and the number of their sinks, about 2,200 in place of 3,800.
+The two measures are expected to bring full load to about 26 to 27 mW, which
+meets the 29.4 mW target with about 2.5 mW to spare. The idle load rises by
+about 0.01 mW, because the sequencer's gate stays open while no block is read.
+
+Both changes keep scan, since the new gates have the same test enable on
+``scan_en`` and their flops join the chains as before, and they keep the
+clock-gate enables early, each one a register. Hold at FF is repaired by the
+flow as for release 2.0 and is not spent for power.
+
+Measures left out: the tree builder's 692 dummy loads draw about 1.5 mW with
+their drivers, but taking them out moves the port registers' clock offsets,
+which hold 37.0 ps of the 41.7 ps allowed. Smaller cells in place of the
+repair buffers can save a part of their 0.66 mW. Vt swaps save leakage only
+and do not count toward the target. Operand isolation on candidates outside
+the range saves nothing in the workload, which searches the full range.
+
+Files, build and sign-off
+-------------------------
+
+Release 2.1 starts from the grade's copy of the sources. Its patches in
+``fast_lp/`` are applied in name order after the grade's by ``make lp-src``,
+which writes ``build/fast_lp/src``. ``fast_lp/config.mk`` is the grade's flow
+configuration with these sources, and ``make lp-TARGET`` runs the grade's
+target ``fast-TARGET`` with release 2.1's sources, configuration, results
+(``build/fast_lp/flow``), checks and views. Every new layout goes through the
+grade's timing ECO stage on its own routed database, and its power is
+measured after that stage. ``signoff/baffin_jnd_fast_lp.toml`` includes the
+grade's locked limits, holds ``power_mw`` to 56.62 mW and has a ``[frozen]``
+table whose start is release 2.0's final database and whose keep is the pins,
+the pin order and the outline. The testbench, reference model and vectors are
+release 1.1's, locked as for release 2.0, and each change is proved equal to
+release 2.0 at the ports of the modules it changes.
