@@ -37,28 +37,31 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
 
-# make alone rebuilds every result from the checkout: the three layouts, signed off with their own
-# checks, and then the hand-off views of release 1.0, release 1.1 and the grade, each checked.
+# make alone rebuilds every result from the checkout: the four layouts, signed off with their own
+# checks, and then the hand-off views of release 1.0, release 1.1, the grade and release 2.1, each
+# checked.
 .DEFAULT_GOAL := all
 all:
 	$(MAKE) --no-print-directory signoff
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory fast-views
+	$(MAKE) --no-print-directory lp-views
 
-# Release 1.0 and the 1.2 GHz grade (through its timing ECO) are laid out side by side, on eight
-# threads each. Release 1.0, the release 1.1 ECO on its layout and the grade are then signed off
-# in turn. Each layout is made by a make of its own with one job, because the flow's stages race
-# under make -j.
+# Release 1.0 and then release 2.1 are laid out beside the 1.2 GHz grade, on eight threads each,
+# the grade and release 2.1 through their timing ECO stages. Release 1.0, the release 1.1 ECO on
+# its layout, the grade and release 2.1 are then signed off in turn. Each layout is made by a make
+# of its own with one job, because the flow's stages race under make -j.
 signoff:
-	$(MAKE) --no-print-directory -j1 final & release=$$!; \
+	( $(MAKE) --no-print-directory -j1 final && $(MAKE) --no-print-directory -j1 lp-eco ) & first=$$!; \
 	$(MAKE) --no-print-directory -j1 fast-eco; grade=$$?; \
-	wait $$release && test $$grade -eq 0
+	wait $$first && test $$grade -eq 0
 	status=0; \
 	signoff run signoff/baffin_jnd.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 # Synthesis through global placement. The flow itself stops on unconstrained timing, a loose
