@@ -11,7 +11,11 @@ foreach cell [lsort -unique $port_cells] {
   if {![dict exists $arrivals $cell] || abs([dict get $arrivals $cell] - $mean) <= $port_aim} {
     continue
   }
-  set inst [$block findInst $cell]
+  # odb keeps the brackets of the netlist's names escaped
+  set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 953 "port register $cell not found in the database"
+  }
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   if {![regexp {^clknet_[0-9_]+_(.+)$} [$net getName] -> root] || [string match clknet_leaf_* [$net getName]]
