@@ -464,3 +464,54 @@ the fixes of P-1 to P-4 before any measure was chosen.
      - The breakdown covers every top-level instance and the clock network,
        with a remainder row below a few percent.
      - run power-breakdown-1 (remainder 0.003 mW of 32.69 mW)
+
+Release 2.1 itself, given as the specification with its section Power
+recovery of the 1.2 GHz grade and the two RTL patches, was then reviewed by a
+reviewer who had no part in it and who reported only faults shown with a
+failing case. The reviewer found no fault at any port: both releases gave the
+same ports in every cycle of the twelve bench runs, and an unbounded
+equivalence proof passed on the sequencer and on one group of four engines.
+The findings are Q-1 to Q-3.
+
+.. list-table:: Release 2.1 review findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q-1
+     - The specification said that the shared operand stage sits where each
+       engine's operand registers were. In release 2.0 each operand flop drove
+       the difference logic of its own engine only. In release 2.1 all 64 row
+       bits and five of the eight segment pixels of a group drive the
+       difference logic of four engines, so the wire to the group moved from
+       before the operand edge into the difference stage, which had +78.8 ps
+       at placement.
+     - medium
+     - The specification places the stage in the distribution, one per
+       group, names the wire that moved into the difference stage and asks
+       release 2.1's layout to report that stage.
+     - the specification, section Power recovery of the 1.2 GHz grade, and
+       release 2.1's placed and routed timing
+   * - Q-2
+     - The specification said that idle power rises by about 0.01 mW. Counted
+       on the synthesized netlists, release 2.1 clocks 695 flops while idle
+       (583 ungated and the 112 behind the sequencer's gate, which is open
+       while no block is read) where release 2.0 clocks 706, with 45 clock
+       gates on the free clock in place of 56.
+     - low
+     - The sentence says that idle falls slightly and why.
+     - the specification and release 2.1's own idle figure
+   * - Q-3
+     - The specification said that each change is proved equal at the ports
+       of the modules it changes. The release 2.1 engine and distribution
+       modules do not have release 2.0's ports, so no such proof can be
+       stated.
+     - low
+     - The proofs are stated at the ports of the distribution with its
+       sixteen engines as one unit and at the sequencer's ports, with
+       ``scan_en`` free.
+     - the specification and release 2.1's proofs

@@ -1398,10 +1398,10 @@ Measures
        and accumulator, clocked by their group's gate. 6,590 flops are
        synthesized in place of 8,176.
      - 3.5 to 3.7 in the cells, 2 to 3 in the tree
-     - The stage sits where each engine's operand registers were, so every
-       engine computes the same values in the same cycles and no port
-       changes. The group's gate has the registered enable that each engine
-       had.
+     - The stage is registered on the same edge as each engine's operand
+       registers were, so every engine computes the same values in the same
+       cycles and no port changes. The group's gate has the registered
+       enable that each engine had.
    * - sequencer gate
      - The sequencer's next-block, block and result registers (112 flops) go
        behind a new gate, opened from the read step a cycle ahead of any
@@ -1418,8 +1418,18 @@ combinational logic rises from 8.23 to 8.50 mW because each operand bit now
 drives four engines. The tree's share is estimated from the 6.17 mW behind the
 engines' gates and the number of their sinks, about 2,200 in place of 3,800.
 The two measures are expected to bring full load to about 26 to 27 mW, which
-meets the 29.4 mW target with about 2.5 mW to spare. The idle load rises by
-about 0.01 mW, because the sequencer's gate stays open while no block is read.
+meets the 29.4 mW target with about 2.5 mW to spare. The idle load falls
+slightly: while idle, 695 flops are clocked in place of 706 (the sequencer's
+112 gated flops see an open gate while no block is read), and 45 clock gates
+sit on the free clock in place of 56.
+
+The shared stage moves a wire in the pipeline of section Pipeline. In release
+2.0 each operand register drove the difference logic of its own engine, and
+the wire to the four engines of a group lay before the operand edge. In
+release 2.1 each operand register sits in the distribution, one per group,
+and drives the difference logic of all four engines, so that wire now lies in
+the difference stage. That stage had +78.8 ps at placement at 833 ps (run
+fast-place-2), and release 2.1's layout reports it again.
 
 Both changes keep scan, since the new gates have the same test enable on
 ``scan_en`` and their flops join the chains as before, and they keep the
@@ -1447,5 +1457,7 @@ measured after that stage. ``signoff/baffin_jnd_fast_lp.toml`` includes the
 grade's locked limits, holds ``power_mw`` to 56.62 mW and has a ``[frozen]``
 table whose start is release 2.0's final database and whose keep is the pins,
 the pin order and the outline. The testbench, reference model and vectors are
-release 1.1's, locked as for release 2.0, and each change is proved equal to
-release 2.0 at the ports of the modules it changes.
+release 1.1's, locked as for release 2.0. The distribution with its sixteen
+engines, taken as one unit, and the sequencer are each proved equal to release
+2.0 at their ports in every cycle after reset, with ``scan_en`` free, since
+the modules inside the unit no longer have release 2.0's ports.
