@@ -44,3 +44,18 @@ baffin_jnd_fast,setup_slack_ns,0.028714
 baffin_jnd_fast,synth_cells,47561
 baffin_jnd_fast,timed_endpoints,42010
 baffin_jnd_fast,wire_length_um,300938
+baffin_jnd_fast_lp,bench_cycles_per_block,512
+baffin_jnd_fast_lp,bench_window_end_ns,64318
+baffin_jnd_fast_lp,bench_window_start_ns,605
+baffin_jnd_fast_lp,cell_area_um2,6564.48
+baffin_jnd_fast_lp,core_area_um2,28208.2
+baffin_jnd_fast_lp,die_area_um2,28953.4
+baffin_jnd_fast_lp,excepted_endpoints,0
+baffin_jnd_fast_lp,exceptions,1
+baffin_jnd_fast_lp,hold_slack_ns,0.006576
+baffin_jnd_fast_lp,period_ns,0.833
+baffin_jnd_fast_lp,power_mw,53.994
+baffin_jnd_fast_lp,setup_slack_ns,0.007394
+baffin_jnd_fast_lp,synth_cells,45671
+baffin_jnd_fast_lp,timed_endpoints,34362
+baffin_jnd_fast_lp,wire_length_um,294412
