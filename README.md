@@ -19,6 +19,42 @@ northeast corner.
 
 ## Status
 
+### Release 2.1, power recovery of the 1.2 GHz grade (not yet released)
+
+Release 2.1 is the 1.2 GHz grade with 18% less full-load standard-cell power, a drop-in for
+release 2.0 (same function, ports, throughput, outline, pins, pin order and keep-out at 833 ps).
+Each group of four SAD engines shares one operand stage and one clock gate, and the sequencer's
+block registers sit behind a gate of their own (`fast_lp/`, specification, section Power
+recovery of the 1.2 GHz grade). Its layout was built in a clean clone (run lp-signoff-2, at
+fce189c) and `signoff run signoff/baffin_jnd_fast_lp.toml --record` ended in **SIGNOFF PASS**
+there, with the own checks passing. It is **not yet released**: the full `make signoff` of the
+four releases from a clean checkout and `--release` on release 2.1's configuration have not run
+(see open items).
+
+| target | specification or goal | release 2.1 | release 2.0 | run |
+|---|---|---|---|---|
+| full-load standard-cell power (power summary, TT) | at most 29.4 mW | 26.741 mW (-18.2%) | 32.687 mW | lp-signoff-2 |
+| `power_mw` in sign-off | at most 56.62 mW | 53.994 mW | 59.846 mW | lp-signoff-2 |
+| idle / quarter load | at most 15% / 40% of full load | 11.0% / 31.6% | 9.5% / 30.8% | lp-signoff-2 |
+| setup at SS / TT / FF | at least 0 | +7.4 / +90.0 / +130.8 ps | +28.7 / +96.4 / +127.1 ps | lp-signoff-2 |
+| hold at SS / TT / FF | at least 0 | +20.1 / +14.0 / +6.6 ps | +11.9 / +9.2 / +2.5 ps | lp-signoff-2 |
+| clock slew at TT | at most 60 ps | 34.3 ps | 58.5 ps | lp-signoff-2 |
+| port registers' clock offset | within 41.7 ps | 39.7 ps | 37.0 ps | lp-signoff-2 |
+| static IR drop | at most 2.5% | 0.75% (estimate) | 0.92% | lp-signoff-2 |
+| gated flops | at least 90% | 91.1% (5,984 of 6,567) | 91.3% | lp-signoff-2 |
+| SLVT cells | at most 25% | 0.4% (178 of 48,021) | 0.5% | lp-signoff-2 |
+| scan chains | 16 within one flop | 16 of 410 and 411 flops | 505 and 506 | lp-signoff-2 |
+| frozen pins, pin order, outline | no change against release 2.0 | no change | | lp-signoff-2 |
+| testbench, faults | twelve runs; each fault caught | 12 of 12; 8 of 8 | | lp-signoff-2 |
+
+The breakdown of release 2.0 (run power-breakdown-1) put 68% of full-load standard-cell power in
+the engines and their gated trees. After the change, registers draw 3.84 mW less and the clock
+network 2.83 mW less, while the logic draws 0.72 mW more because each shared operand bit drives
+four engines (runs/lp-signoff-2.rst). That fan-out costs the difference stage about 60 ps (now
++17.3 ps at SS), and setup at SS keeps +7.4 ps. The first layout (lp-signoff-1) was stopped at
+global route, where a port register hung by the tree builder on a trunk net stood 61 ps off the
+mean; release 2.1's tree hook (`fast_lp/tree.tcl`) now moves such a register to a leaf net.
+
 ### Release 2.0.1, the grade's views
 
 Release 2.0.1 is commit 0d4eb96 (tag `v2.0.1`) and the current hand-off of the 1.2 GHz grade. Its
