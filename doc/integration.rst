@@ -553,6 +553,65 @@ commit 0d4eb96 (tag ``v2.0.1``), signed off again with ``--release`` in run
 release-4, and the runs are recorded in ``runs/views-5.rst``.
 
 
+Release 2.1, power recovery of the grade
+========================================
+
+Release 2.1 is the 1.2 GHz grade with less power: release 2.0's function,
+ports, throughput, outline, pins, pin order and monitor keep-out at 833 ps,
+signed off by ``signoff/baffin_jnd_fast_lp.toml`` against release 2.0's final
+database for pins, pin order and outline. Each group of four SAD engines
+shares one operand stage and one clock gate, and the sequencer's block
+registers have a gate of their own (specification, section Power recovery of
+the 1.2 GHz grade). It is built by ``make lp-eco`` and signed off by ``make
+lp-signoff``, and ``make lp-views`` writes and checks its views in
+``build/views_fast_lp/``. The figures below come from runs lp-signoff-2 and
+its record run in a clean clone at fce189c. Release 2.1 has not yet been
+released with ``--release`` after a full ``make signoff`` of the four
+releases.
+
+.. list-table:: Release 2.1 against release 2.0 for the chip
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 2.1
+     - release 2.0
+   * - full-load power (estimate)
+     - 54.0 mW, 26.74 mW of it in standard cells by the power summary
+     - 59.8 mW, 32.69 mW
+   * - quarter load and idle, standard cells (power view)
+     - 8.46 mW and 2.94 mW
+     - 10.05 mW and 3.11 mW
+   * - setup / hold slack at SS
+     - +7.4 / +20.1 ps
+     - +28.7 / +11.9 ps
+   * - hold slack at TT / FF
+     - +14.0 / +6.6 ps
+     - +9.2 / +2.5 ps
+   * - clock slew at TT
+     - 34.3 ps
+     - 58.5 ps
+   * - static IR drop at TT (estimate)
+     - 0.75%
+     - 0.92%
+   * - scan chains
+     - 16 chains of 410 and 411 flops (6,567)
+     - 16 chains of 505 and 506 flops (8,090)
+   * - placed cells
+     - 48,021 and 9 macros
+     - 49,306 and 9 macros
+
+The supply straps and the abstract's supply pins are release 2.0's. The chip's
+test program takes release 2.1's chain lengths. The views were written and
+checked as for release 2.0.1 (run lp-signoff-2, ``make lp-views``): without
+derates they agree with flat timing within 1.2 ps on every interface, hold at
+the outputs aside. With derates the largest differences give these margins,
+rounded up: 32 and 18 ps for setup at the inputs (SS, FF), 24 and 15 ps for
+hold at the inputs, 29 and 15 ps for hold at the outputs. Setup at SS inside
+the block keeps +7.4 ps where release 2.0 kept +28.7 ps, and the port
+registers' clock offset is 39.7 ps of the 41.7 ps allowed.
+
+
 Open items
 ==========
 

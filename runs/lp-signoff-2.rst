@@ -174,6 +174,24 @@ check again on the same layout (9 minutes) and wrote release 2.1's rows under
 
    SIGNOFF PASS baffin_jnd_fast_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-Not done in these runs: ``make signoff`` from a clean checkout with all four releases, release
-2.1's views, and ``--release``. The lock check is not applicable in a clone (it reads the shared
+Views
+-----
+
+In the same clone at bd57d0f, ``make lp-views`` wrote and checked release 2.1's views (9
+minutes)::
+
+   view_power: PASS, .../build/views_fast_lp/baffin_jnd_power.txt
+   check_abstract: PASS, 307 pins, 30 obstruction rectangles, keep-out x 115.266 to 139.266, y 183.900 to 207.900 um
+   check_views: PASS, every interface within 6.0 ps of flat timing without derates (hold at the
+   outputs at most 6.0 ps worse), both SDC views read on the netlist view without a warning
+
+Without derates the views differ from flat timing by -0.21 to +1.15 ps on every interface, hold
+at the outputs aside (+7.3 to +30.3 ps, the spread of early and late arrival). With derates:
+setup at the inputs +23.6 to +31.6 ps (SS) and +12.6 to +18.0 ps (FF), hold at the inputs +19.4
+to +23.4 and +12.4 to +14.0 ps, hold at the outputs +15.5 to +28.8 and +6.9 to +14.2 ps. The
+power view gives full load 37.393 mW (26.741 mW in standard cells), quarter 11.499 mW (8.457)
+and idle 4.096 mW (2.936).
+
+Not done in these runs: ``make signoff`` from a clean checkout with all four releases, and
+``--release``. The lock check is not applicable in a clone (it reads the shared
 lock beside the workspace).
