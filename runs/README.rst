@@ -309,6 +309,26 @@ the core utilization beside it.
      - not run
      - not run
      - not run
+   * - `lp-proof-1 <lp-proof-1.rst>`_
+     - release 2.1: ``make lp-proof``, the distribution with its sixteen engines and the sequencer
+       proved against release 2.0 at their ports, and failing on their sign-off faults; the gate
+       assertions catch both gates held open in the bench, with the synthesized netlist unchanged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `lp-signoff-2 <lp-signoff-2.rst>`_ (lp-signoff-1, lp-signoff-2, its record run, release 2.1's views)
+     - release 2.1 in a clean clone: the first layout stopped at global route (a port register on a
+       trunk net, 61 ps off the mean); with release 2.1's tree hook SIGNOFF PASS with ``--record``
+       at fce189c, full-load standard-cell power 26.741 mW (-18.2%), own checks and views pass
+     - +7.4
+     - 0
+     - +6.6
+     - not read
+     - none
+     - 6,565
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
