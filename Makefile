@@ -121,7 +121,7 @@ ci-flow-release:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
-ci-proof: fast-proof
+ci-proof: fast-proof lp-proof
 
 clean:
 	rm -rf $(WORK)

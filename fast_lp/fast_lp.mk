@@ -20,3 +20,5 @@ ci-lp:
 
 ci-flow-lp:
 	$(MAKE) --no-print-directory ci-flow-grade $(LP_SETTINGS)
+
+include fast_lp/proof.mk

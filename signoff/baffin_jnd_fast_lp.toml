@@ -82,6 +82,17 @@ name = "block_gate_shut_in_last_read"
 build = "sed -i \"s/gate_open <= ~sequence_valid | (step >= 9'd510);/gate_open <= ~sequence_valid;/\" build/fast_lp/src/rtl/jnd_search_sequencer.sv"
 fails = "bench"
 
+# release 2.1's two gates held open, which changes no port and only the gate assertions catch
+[[fault]]
+name = "engine_gate_always_open"
+build = "sed -i \"s/engines_open <= segment_valid | group_valid | operand_valid | difference_valid | partial_valid;/engines_open <= 1'b1;/\" build/fast_lp/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
+[[fault]]
+name = "block_gate_always_open"
+build = "sed -i \"s/gate_open <= ~sequence_valid | (step >= 9'd510);/gate_open <= 1'b1;/\" build/fast_lp/src/rtl/jnd_search_sequencer.sv"
+fails = "bench"
+
 # the grade's two timing changes, each made to register the wrong words
 [[fault]]
 name = "stale_number_difference"
