@@ -254,6 +254,19 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 
 ## Open items and weaknesses
 
+- Release 2.1 is signed off on a layout from a clean clone (lp-signoff-2, at fce189c), but the
+  full `make signoff` of the four releases from a clean checkout and `signoff run
+  signoff/baffin_jnd_fast_lp.toml --release` after it have not run, so it is not released. The
+  gate assertions (`fast_lp/shut_gate_assertions.patch`, run lp-proof-1) came after that layout;
+  a synthesis with them gave the same 45,680 cells, with only source-line attributes changed, and
+  the layout was not built again with them.
+- Release 2.1: setup at SS keeps +7.4 ps (release 2.0: +28.7 ps), the difference stage that the
+  shared operands feed keeps +17.3 ps, and the port registers' offset is 39.7 ps of 41.7 ps. The
+  macro clock-gate leads at the tree step (22.7 to 59.5 ps) did not converge to their aim.
+- Release 2.1: the engine gates' assertions are checked by the bench only; the proofs model the
+  clock gates as ideal enables and cut the search's other submodules out, whose files are the
+  same in both releases (run lp-proof-1).
+
 - Release 2.0.1: the Liberty views model `clk` as a lumped capacitance, so for a chip that drives
   it with a cell they still read input setup about 1.8 ps (SS) and 0.7 ps (FF) better and input
   hold as much worse than flat timing (run views-5); the margins of the integration notes cover
@@ -321,8 +334,8 @@ The test command is
 
     make ci
 
-which makes the release 1.1 and grade copies of the sources (`make fast-src`) and then runs six
-groups side by side, each logged to `build/ci/` and printed when all have ended: the lock,
+which makes the release 1.1, grade and release 2.1 copies of the sources (`make fast-src`, `make
+lp-src`) and then runs eight groups side by side, each logged to `build/ci/` and printed when all have ended: the lock,
 design, bench, coverage and mutants checks of `signoff/baffin_jnd.toml` with the check that the
 vectors in `tests/cases` match their generator (`ci-release`), the same checks of
 `signoff/baffin_jnd_eco.toml` (`ci-eco`) and of `signoff/baffin_jnd_fast.toml` (`ci-grade`), the
@@ -330,7 +343,8 @@ release flow through global and detailed placement (failing on an unconstrained 
 constraint that matches nothing, an illegal macro or an unconnected supply) with `signoff run
 --early` and the floorplan and scan rules on the placed database (`ci-flow-release`), the grade's
 flow through global placement with `signoff run --early` and the floorplan check
-(`ci-flow-grade`), and the grade's proofs (`ci-proof`). A group that fails or leaves no exit
+(`ci-flow-grade`), the same two groups for release 2.1 (`ci-lp`, `ci-flow-lp`), and the proofs of
+the grade and of release 2.1 (`ci-proof`). A group that fails or leaves no exit
 status fails CI (seen with a group that does not exist, run ci-1). `.ci/run` installs what it
 needs and calls it. In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
 on a machine that ran nothing else but two short timing sessions at its start (run ci-2), and in
@@ -338,7 +352,12 @@ on a machine that ran nothing else but two short timing sessions at its start (r
 checks had taken 1,215 s in the CI of the previous landing.
 
 `make` alone (target `all`) rebuilds every result from the checkout: `make signoff`, then
-`make views`, `make eco-views` and `make fast-views`.
+`make views`, `make eco-views`, `make fast-views` and `make lp-views`. `make signoff` lays out
+release 1.0 and then release 2.1 beside the grade and signs off all four releases in turn. Release
+2.1's targets are the grade's with the prefix `lp-` in place of `fast-` (`make lp-eco`,
+`lp-signoff`, `lp-own-checks`, `lp-views`), which run the grade's recipes with release 2.1's
+sources, configuration and folders (`fast_lp/fast_lp.mk`), and `make lp-proof` and
+`lp-proof-bad` run its proofs and their faults.
 
 `make signoff` builds release 1.0 from a clean checkout to GDS and runs the whole sign-off command
 and the project's own checks on it, then applies the release 1.1 ECO to that layout (`make eco`)
@@ -374,5 +393,6 @@ rules, power per load), `cases` (vectors from the reference model), the release 
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `eco/` | release 1.1: patches to the frozen sources, the ECO's scripts and make stages |
 | `fast/` | the 1.2 GHz grade: patches, constraints, flow settings and hooks, timing ECO, checks, proofs |
+| `fast_lp/` | release 2.1: patches on the grade's sources, flow settings, tree hook, make targets, proofs |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
