@@ -192,6 +192,26 @@ to +23.4 and +12.4 to +14.0 ps, hold at the outputs +15.5 to +28.8 and +6.9 to +
 power view gives full load 37.393 mW (26.741 mW in standard cells), quarter 11.499 mW (8.457)
 and idle 4.096 mW (2.936).
 
+lp-release-1 and ci-3
+---------------------
+
+In the same clone pulled to ee7a3dd, which adds release 2.1's proofs and the gate assertions
+(``fast_lp/shut_gate_assertions.patch``) to the sources of the layout, ``make lp-src`` and then
+``signoff run signoff/baffin_jnd_fast_lp.toml --release`` ran on the layout of lp-signoff-2
+(12 minutes, beside CI)::
+
+   PASS  frozen       3 of 3 items passed
+   PASS  faults       10 of 10 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS baffin_jnd_fast_lp: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
+with verdict PASS, release true and nothing unrun. The layout was built from the sources without
+the assertions, which a synthesis with them leaves at the same 45,680 cells (run lp-proof-1).
+
+``.ci/run`` in a clean clone of ee7a3dd with an empty home folder, with CI's eight groups side by
+side (release 2.1's ``ci-lp`` and ``ci-flow-lp`` added, and its proofs in ``ci-proof``), passed
+in 728 seconds while lp-release-1 ran beside it; every group ended with exit status 0.
+
 Not done in these runs: ``make signoff`` from a clean checkout with all four releases, and
-``--release``. The lock check is not applicable in a clone (it reads the shared
+``--release`` after it. The lock check is not applicable in a clone (it reads the shared
 lock beside the workspace).

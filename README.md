@@ -27,9 +27,10 @@ Each group of four SAD engines shares one operand stage and one clock gate, and 
 block registers sit behind a gate of their own (`fast_lp/`, specification, section Power
 recovery of the 1.2 GHz grade). Its layout was built in a clean clone (run lp-signoff-2, at
 fce189c) and `signoff run signoff/baffin_jnd_fast_lp.toml --record` ended in **SIGNOFF PASS**
-there, with the own checks passing. It is **not yet released**: the full `make signoff` of the
-four releases from a clean checkout and `--release` on release 2.1's configuration have not run
-(see open items).
+there, with the own checks passing. `signoff run signoff/baffin_jnd_fast_lp.toml --release` also ended in SIGNOFF PASS on
+that layout with the sources of ee7a3dd, which add the gate assertions (run lp-release-1). It is
+**not yet released**: the full `make signoff` of the four releases from a clean checkout has not
+ended (see open items).
 
 | target | specification or goal | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
@@ -255,8 +256,8 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 ## Open items and weaknesses
 
 - Release 2.1 is signed off on a layout from a clean clone (lp-signoff-2, at fce189c), but the
-  full `make signoff` of the four releases from a clean checkout and `signoff run
-  signoff/baffin_jnd_fast_lp.toml --release` after it have not run, so it is not released. The
+  full `make signoff` of the four releases from a clean checkout has not ended, and `--release`
+  passed only on the layout of lp-signoff-2 (run lp-release-1), so it is not released. The
   gate assertions (`fast_lp/shut_gate_assertions.patch`, run lp-proof-1) came after that layout;
   a synthesis with them gave the same 45,680 cells, with only source-line attributes changed, and
   the layout was not built again with them.
@@ -346,7 +347,8 @@ flow through global placement with `signoff run --early` and the floorplan check
 (`ci-flow-grade`), the same two groups for release 2.1 (`ci-lp`, `ci-flow-lp`), and the proofs of
 the grade and of release 2.1 (`ci-proof`). A group that fails or leaves no exit
 status fails CI (seen with a group that does not exist, run ci-1). `.ci/run` installs what it
-needs and calls it. In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
+needs and calls it. With the eight groups it passed in 12 minutes in a clean clone of ee7a3dd with
+an empty home folder, beside a sign-off run (run ci-3, runs/lp-signoff-2.rst). In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
 on a machine that ran nothing else but two short timing sessions at its start (run ci-2), and in
 9 minutes at 4940ff3 beside the synthesis of run signoff-9 (run ci-1); run in turn, the same
 checks had taken 1,215 s in the CI of the previous landing.
