@@ -215,3 +215,20 @@ in 728 seconds while lp-release-1 ran beside it; every group ended with exit sta
 Not done in these runs: ``make signoff`` from a clean checkout with all four releases, and
 ``--release`` after it. The lock check is not applicable in a clone (it reads the shared
 lock beside the workspace).
+
+signoff-10 (not ended)
+----------------------
+
+``make signoff`` was started in a fresh clean clone of 03c98e3 with an empty home folder, and was
+stopped by the end of the session while release 1.0's sign-off ran. By then the three layouts
+were built, and each stage matched its earlier run byte for byte (SHA-1 as the flow prints it)::
+
+   release 1.0   5_2_route af5e78e582f272213051  6_1_fill 55a7cdd8e3b8c1a154ae   (signoff-5)
+   the grade     5_2_route 0600f6d9e8e323d9e229  6_1_fill f116bd0cb55b48b0d474   (signoff-9)
+                 fast_eco 6_final.odb MD5 e1bfedc6                                (signoff-9)
+   release 2.1   3_5_place_dp 250bcd88742ecc4acedd  5_2_route b1514dd3e719b96132cf
+                 fast_eco 6_final.odb MD5 194018de                                (lp-signoff-2)
+
+The placement, tree and global routing stages of releases 1.0 and the grade matched too. Release
+2.1 built with the gate assertions gives the layout of lp-signoff-2, on which lp-release-1 passed.
+Release 1.1's ECO, the sign-off runs, the own checks and the views of this run did not run.

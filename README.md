@@ -259,8 +259,10 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
   full `make signoff` of the four releases from a clean checkout has not ended, and `--release`
   passed only on the layout of lp-signoff-2 (run lp-release-1), so it is not released. The
   gate assertions (`fast_lp/shut_gate_assertions.patch`, run lp-proof-1) came after that layout;
-  a synthesis with them gave the same 45,680 cells, with only source-line attributes changed, and
-  the layout was not built again with them.
+  in run signoff-10 (`make signoff` at 03c98e3, stopped by the session's end before the sign-off
+  runs) release 2.1 built with them gave lp-signoff-2's databases byte for byte, and releases 1.0
+  and 2.0 their recorded stage checksums; release 1.1's ECO and the sign-offs of that run did not
+  run.
 - Release 2.1: setup at SS keeps +7.4 ps (release 2.0: +28.7 ps), the difference stage that the
   shared operands feed keeps +17.3 ps, and the port registers' offset is 39.7 ps of 41.7 ps. The
   macro clock-gate leads at the tree step (22.7 to 59.5 ps) did not converge to their aim.
