@@ -564,10 +564,14 @@ shares one operand stage and one clock gate, and the sequencer's block
 registers have a gate of their own (specification, section Power recovery of
 the 1.2 GHz grade). It is built by ``make lp-eco`` and signed off by ``make
 lp-signoff``, and ``make lp-views`` writes and checks its views in
-``build/views_fast_lp/``. The figures below come from runs lp-signoff-2 and
-its record run in a clean clone at fce189c. Release 2.1 has not yet been
-released with ``--release`` after a full ``make signoff`` of the four
-releases.
+``build/views_fast_lp/``. Release 2.1 is commit c00049f (tag ``v2.1``): in
+run signoff-11, ``make signoff`` in a clean clone of that commit built and
+signed off all four releases, releases 1.0, 1.1 and 2.0 with the checksums of
+runs signoff-5, eco-1 and signoff-9 and release 2.1 with the databases of run
+lp-signoff-2, and ``signoff run signoff/baffin_jnd_fast_lp.toml --release``
+ended in SIGNOFF PASS there (run release-5). The figures below come from run
+lp-signoff-2 and its record run in a clean clone at fce189c, which signoff-11
+gave again to within 0.1%.
 
 .. list-table:: Release 2.1 against release 2.0 for the chip
    :header-rows: 1
@@ -603,7 +607,8 @@ releases.
 
 The supply straps and the abstract's supply pins are release 2.0's. The chip's
 test program takes release 2.1's chain lengths. The views were written and
-checked as for release 2.0.1 (run lp-signoff-2, ``make lp-views``): without
+checked as for release 2.0.1 (run lp-signoff-2, ``make lp-views``, and again
+byte for byte in run views-7 on the layout of signoff-11): without
 derates they agree with flat timing within 1.2 ps on every interface, hold at
 the outputs aside. With derates the largest differences give these margins,
 rounded up: 32 and 18 ps for setup at the inputs (SS, FF), 24 and 15 ps for

@@ -329,11 +329,24 @@ the core utilization beside it.
      - not read
      - none
      - 6,565
+   * - `release-5 <release-5.rst>`_ (signoff-11, views-7, release-5, ci-4)
+     - ``make signoff`` in a clean clone of c00049f: releases 1.0, 1.1 and 2.0 with the checksums
+       of signoff-5, eco-1 and signoff-9, release 2.1 with lp-signoff-2's databases; all four
+       SIGNOFF PASS with own checks; views of all four pass; release 2.1 ``--release`` SIGNOFF
+       PASS; CI
+     - +7.4
+     - 0
+     - +6.6
+     - not read
+     - none
+     - 6,565
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
 (``signoff run signoff/baffin_jnd_eco.toml --record``), and under ``baffin_jnd_fast`` those of
-fast-signoff-3 (``signoff run signoff/baffin_jnd_fast.toml --record``); the record check holds
+fast-signoff-3 (``signoff run signoff/baffin_jnd_fast.toml --record``), and under
+``baffin_jnd_fast_lp`` those of lp-signoff-2 (``signoff run signoff/baffin_jnd_fast_lp.toml
+--record``); the record check holds
 later runs within 2% of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_

@@ -9,7 +9,8 @@ finishes one block every 512 cycles. The block is hardened flat in ASAP7 at 941 
 100 C) with OpenROAD-flow-scripts and the project's own Tcl hooks, and holds 48,539 placed cells
 (release 1.0; 48,577 in release 1.1) and nine SRAM macros (eight 256x64 window banks and one
 2048x39 state store). Release 2.0 is a 1.2 GHz grade of the same block, signed off at 833 ps in
-the same outline and pins, with 49,306 placed cells.
+the same outline and pins, with 49,306 placed cells, and release 2.1 is that grade with 18% less
+full-load standard-cell power (48,021 placed cells), a drop-in for it.
 
 <img src="runs/signoff-5.png" width="300" alt="routed block, run signoff-5">
 
@@ -19,18 +20,25 @@ northeast corner.
 
 ## Status
 
-### Release 2.1, power recovery of the 1.2 GHz grade (not yet released)
+### Release 2.1, power recovery of the 1.2 GHz grade
 
-Release 2.1 is the 1.2 GHz grade with 18% less full-load standard-cell power, a drop-in for
-release 2.0 (same function, ports, throughput, outline, pins, pin order and keep-out at 833 ps).
-Each group of four SAD engines shares one operand stage and one clock gate, and the sequencer's
-block registers sit behind a gate of their own (`fast_lp/`, specification, section Power
-recovery of the 1.2 GHz grade). Its layout was built in a clean clone (run lp-signoff-2, at
-fce189c) and `signoff run signoff/baffin_jnd_fast_lp.toml --record` ended in **SIGNOFF PASS**
-there, with the own checks passing. `signoff run signoff/baffin_jnd_fast_lp.toml --release` also ended in SIGNOFF PASS on
-that layout with the sources of ee7a3dd, which add the gate assertions (run lp-release-1). It is
-**not yet released**: the full `make signoff` of the four releases from a clean checkout has not
-ended (see open items).
+Release 2.1 is commit c00049f (tag `v2.1`), the 1.2 GHz grade with 18% less full-load
+standard-cell power, a drop-in for release 2.0 (same function, ports, throughput, outline, pins,
+pin order and keep-out at 833 ps). Each group of four SAD engines shares one operand stage and
+one clock gate, and the sequencer's block registers sit behind a gate of their own (`fast_lp/`,
+specification, section Power recovery of the 1.2 GHz grade). It is **signed off**: in run
+signoff-11, `make signoff` in a clean clone of c00049f with an empty home folder built and signed
+off all four releases (212 minutes), each sign-off ending in SIGNOFF PASS with its own checks
+passing, releases 1.0, 1.1 and 2.0 with the checksums of signoff-5, eco-1 and signoff-9, and
+release 2.1 with lp-signoff-2's databases byte for byte. `signoff run
+signoff/baffin_jnd_fast_lp.toml --release` then ended in SIGNOFF PASS there (run release-5), and
+the views of all four releases passed their checks (run views-7). Records:
+`runs/release-5.rst`, `runs/lp-signoff-2.rst`, `runs/power-breakdown-1.rst`,
+`runs/lp-proof-1.rst`. Figures below come from lp-signoff-2, which signoff-11 gave again to
+within 0.1%, unless the run column names another. What changes for the chip is in the
+integration notes, section Release 2.1.
+
+<img src="runs/release-5.png" width="300" alt="routed release 2.1, run signoff-11">
 
 | target | specification or goal | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
@@ -46,7 +54,8 @@ ended (see open items).
 | SLVT cells | at most 25% | 0.4% (178 of 48,021) | 0.5% | lp-signoff-2 |
 | scan chains | 16 within one flop | 16 of 410 and 411 flops | 505 and 506 | lp-signoff-2 |
 | frozen pins, pin order, outline | no change against release 2.0 | no change | | lp-signoff-2 |
-| testbench, faults | twelve runs; each fault caught | 12 of 12; 8 of 8 | | lp-signoff-2 |
+| testbench, faults | twelve runs; each fault caught | 12 of 12; 10 of 10 | | release-5 |
+| `--release` | SIGNOFF PASS, nothing open | SIGNOFF PASS, release true | SIGNOFF PASS | release-5 |
 
 The breakdown of release 2.0 (run power-breakdown-1) put 68% of full-load standard-cell power in
 the engines and their gated trees. After the change, registers draw 3.84 mW less and the clock
@@ -58,7 +67,8 @@ mean; release 2.1's tree hook (`fast_lp/tree.tcl`) now moves such a register to 
 
 ### Release 2.0.1, the grade's views
 
-Release 2.0.1 is commit 0d4eb96 (tag `v2.0.1`) and the current hand-off of the 1.2 GHz grade. Its
+Release 2.0.1 is commit 0d4eb96 (tag `v2.0.1`) and the current hand-off of release 2.0's layout
+(release 2.1's views are written by the same writer). Its
 layout is release 2.0's (the databases of run signoff-9) and only its Liberty views are new, so
 for the chip only the views and the margins that go with them change. The writer
 (`flow/views.tcl`) now times the clock tree from the constraints' `BUFx4_ASAP7_75t_R` driving
@@ -82,7 +92,9 @@ It is **signed off**: in run signoff-9, `make` in a clean clone of 2d3f1cd with 
 folder built the three layouts, and the sign-off command ended in SIGNOFF PASS on each, with the
 own checks passing; `signoff run signoff/baffin_jnd_fast.toml --release` ended in SIGNOFF PASS
 on that clone at c51da5d (run release-3). c51da5d changes only the flow variant that `make
-fast-views` reads. Release 2.0's Liberty views failed the view check by 0.4 ps (run views-4) and
+fast-views` reads. In run signoff-11 (a clean clone of c00049f) `make signoff` rebuilt the grade
+with the stage checksums of signoff-9 and its sign-off and own checks passed again, and `make
+fast-views` passed (runs/release-5.rst). Release 2.0's Liberty views failed the view check by 0.4 ps (run views-4) and
 are replaced by release 2.0.1's. The grade is built from `fast/`:
 patches to release 1.1's sources, its own constraints, flow settings (a strengthened M8/M9 grid,
 the tree hook `fast/tree.tcl`), results folder, own checks, proofs and a timing ECO stage
@@ -146,7 +158,8 @@ Release 1.1 is commit ecb2790 (tag `v1.1`). Both releases still build: in run si
 clone of 2d3f1cd, empty home folder) `make` rebuilt release 1.0 with the stage checksums of
 signoff-5 and release 1.1 with the files of eco-1 byte for byte, both sign-offs ended in SIGNOFF
 PASS with the own checks passing, and `make views` and `make eco-views` passed every view check
-(runs/release-3.rst). It changes the picture synchroniser alone, as a
+(runs/release-3.rst); run signoff-11 (a clean clone of c00049f) did the same again with `make
+signoff`, `make views` and `make eco-views` (runs/release-5.rst). It changes the picture synchroniser alone, as a
 functional ECO on the release 1.0 layout, so that streams two pictures apart at a reset
 resynchronise (interface document, section Search and resynchronisation). At the ports, streams
 whose picture numbers stay two apart after a reset now start within four header compares, where
@@ -255,14 +268,11 @@ cells' full-load power from 29.44 to 28.73 mW (own summary); the hold slack at F
 
 ## Open items and weaknesses
 
-- Release 2.1 is signed off on a layout from a clean clone (lp-signoff-2, at fce189c), but the
-  full `make signoff` of the four releases from a clean checkout has not ended, and `--release`
-  passed only on the layout of lp-signoff-2 (run lp-release-1), so it is not released. The
-  gate assertions (`fast_lp/shut_gate_assertions.patch`, run lp-proof-1) came after that layout;
-  in run signoff-10 (`make signoff` at 03c98e3, stopped by the session's end before the sign-off
-  runs) release 2.1 built with them gave lp-signoff-2's databases byte for byte, and releases 1.0
-  and 2.0 their recorded stage checksums; release 1.1's ECO and the sign-offs of that run did not
-  run.
+- Release 2.1's release run (release-5) and signoff-11 ran in a clone, where the lock check is
+  not applicable (it reads the shared lock beside the workspace); `signoff lock` in the workspace
+  at c00049f gave LOCK PASS. The views of signoff-11 (run views-7) were made by `make views`,
+  `eco-views`, `fast-views` and `lp-views` run by hand beside the sign-off phase, not by one
+  `make` of the target `all`.
 - Release 2.1: setup at SS keeps +7.4 ps (release 2.0: +28.7 ps), the difference stage that the
   shared operands feed keeps +17.3 ps, and the port registers' offset is 39.7 ps of 41.7 ps. The
   macro clock-gate leads at the tree step (22.7 to 59.5 ps) did not converge to their aim.
