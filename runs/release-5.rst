@@ -125,4 +125,10 @@ The layout picture ``runs/release-5.png`` was drawn by ``scripts/layout_picture.
 ci-4
 ----
 
-CI_RESULT
+``.ci/run`` in a fresh clean clone of df3aef6 (the records of this run on top of c00049f) with
+an empty home folder, with nothing else running, passed in 525 seconds; each of the eight groups
+(``ci-release``, ``ci-eco``, ``ci-grade``, ``ci-lp``, ``ci-flow-release``, ``ci-flow-grade``,
+``ci-flow-lp``, ``ci-proof``) ended with exit status 0.
+
+Not done in these runs: the lock check inside the clone (see above), and one ``make`` of the target
+``all``: its steps ran as ``make signoff`` and then the four view targets by hand.

@@ -359,8 +359,9 @@ flow through global placement with `signoff run --early` and the floorplan check
 (`ci-flow-grade`), the same two groups for release 2.1 (`ci-lp`, `ci-flow-lp`), and the proofs of
 the grade and of release 2.1 (`ci-proof`). A group that fails or leaves no exit
 status fails CI (seen with a group that does not exist, run ci-1). `.ci/run` installs what it
-needs and calls it. With the eight groups it passed in 12 minutes in a clean clone of ee7a3dd with
-an empty home folder, beside a sign-off run (run ci-3, runs/lp-signoff-2.rst). In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
+needs and calls it. With the eight groups it passed in 525 s (9 minutes) in a clean clone of df3aef6
+with an empty home folder and nothing else running (run ci-4, runs/release-5.rst), and in 12
+minutes in a clean clone of ee7a3dd beside a sign-off run (run ci-3, runs/lp-signoff-2.rst). In a clean clone of 41186f7 with an empty home folder it passed in 8 minutes
 on a machine that ran nothing else but two short timing sessions at its start (run ci-2), and in
 9 minutes at 4940ff3 beside the synthesis of run signoff-9 (run ci-1); run in turn, the same
 checks had taken 1,215 s in the CI of the previous landing.
