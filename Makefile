@@ -83,15 +83,18 @@ early-ir:
 	mkdir -p $(WORK)/early_ir
 	ODB=$(PLACED) OUT=$(WORK)/early_ir openroad -exit -no_init scripts/early_ir.tcl
 
-# CI's eight groups run side by side, each with its own log under build/ci, and the logs are printed
+# CI's groups run side by side, each with its own log under build/ci, and the logs are printed
 # once all have ended. A group that leaves no exit status fails CI. The copies of the sources that
-# the release 1.1 and grade checks read are made first, so that no two groups make them.
+# the release 1.1, grade and release 2.1 and 2.2 checks read are made first, so that no two groups
+# make them.
 CI_LOGS = $(CURDIR)/build/ci
-CI_GROUPS = ci-release ci-eco ci-grade ci-lp ci-flow-release ci-flow-grade ci-flow-lp ci-proof
+CI_GROUPS = ci-release ci-eco ci-grade ci-lp ci-gates ci-flow-release ci-flow-grade ci-flow-lp ci-flow-gates \
+  ci-proof
 
 ci:
 	$(MAKE) --no-print-directory fast-src
 	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory gates-src
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	for group in $(CI_GROUPS); do \
@@ -121,7 +124,7 @@ ci-flow-release:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
-ci-proof: fast-proof lp-proof
+ci-proof: fast-proof lp-proof gates-proof
 
 clean:
 	rm -rf $(WORK)
@@ -134,3 +137,4 @@ include flow/backend_targets.mk
 include eco/eco.mk
 include fast/fast.mk
 include fast_lp/fast_lp.mk
+include fast_gates/fast_gates.mk
