@@ -16,12 +16,23 @@ FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_SIGNED) CHECK_NETLIST=$(FAST_SIGNED)/
   fast-signoff fast-views fast-views-check ci-grade ci-flow-grade
 
 # like own-checks, on the layout as it stands
+# A check named in FAST_LISTED_MISSES that fails is reported and does not fail the target, as long
+# as signoff/pending lists it. Release 2.1 names the unit gate check this way, since it is
+# withdrawn with that miss and still rebuilt.
+FAST_LISTED_MISSES =
+
 fast-own-checks: fast-src
 	ls $(addprefix $(FAST_SIGNED)/6_final.,odb v spef) > /dev/null
 	@status=0; \
-	for check in reset-sim gated-flops slvt-share scan-shift fast-check-floorplan power-summary; do \
+	for check in reset-sim gated-flops unit-gates slvt-share scan-shift fast-check-floorplan power-summary; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(FAST_CHECK_SETTINGS) \
-	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb || status=1; \
+	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb && continue; \
+	  key=$$(echo $$check | tr - _); \
+	  if echo " $(FAST_LISTED_MISSES) " | grep -q " $$check " && grep -q "^$$key " signoff/pending; then \
+	    echo "$$check: FAIL, a listed miss of this release (signoff/pending, $$key)"; \
+	  else \
+	    status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

@@ -11,13 +11,24 @@ export CHECKS_DIR = build/own_checks
 export DESIGN_FILE = design.json
 CHECK_ACTIVITY = $(CHECKS_DIR)/activity
 
-.PHONY: reset-sim gated-flops slvt-share scan-shift activity power-summary own-checks own-checks-bad macro-lead
+.PHONY: reset-sim gated-flops slvt-share scan-shift unit-gates activity power-summary own-checks own-checks-bad \
+  macro-lead
 
 reset-sim:
 	scripts/reset_sim.sh
 
 gated-flops:
 	scripts/gated_flops.tcl $(CHECK_NETLIST)
+
+# each engine, the aligner and the masking filter behind gates of their own, in the synthesized
+# and the final netlist
+unit-gates:
+	@status=0; \
+	for netlist in $(CHECK_SYNTH) $(CHECK_NETLIST); do \
+	  echo "unit_gates on $$netlist"; \
+	  scripts/unit_gates.tcl $$netlist || status=1; \
+	done; \
+	exit $$status
 
 slvt-share:
 	scripts/slvt_share.tcl $(CHECK_DATABASE)
@@ -39,7 +50,7 @@ macro-lead:
 
 own-checks:
 	@status=0; \
-	for check in reset-sim gated-flops slvt-share scan-shift check-floorplan power-summary; do \
+	for check in reset-sim gated-flops unit-gates slvt-share scan-shift check-floorplan power-summary; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status
@@ -53,6 +64,7 @@ own-checks-bad:
 	! DESIGN_FILE=$(CHECKS_DIR)/bad/design.json scripts/reset_sim.sh
 	head -n 5000 $(CHECK_SYNTH) > $(CHECKS_DIR)/bad/truncated.v
 	! scripts/gated_flops.tcl $(CHECKS_DIR)/bad/truncated.v
+	! scripts/unit_gates.tcl $(CHECKS_DIR)/bad/truncated.v
 	sed -E 's/_ASAP7_75t_[RL]\b/_ASAP7_75t_SL/' $(CHECK_SYNTH) > $(CHECKS_DIR)/bad/slvt.v
 	! scripts/slvt_share.tcl $(CHECKS_DIR)/bad/slvt.v
 	! scripts/scan_shift.tcl $(CHECK_SYNTH) $(SCAN_CHAINS_COUNT)
