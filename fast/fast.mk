@@ -84,3 +84,11 @@ $(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl
 	cp $(FAST_RESULTS)/6_final.sdc $(FAST_ECO_RESULTS)/6_1_fill.sdc
 	cp $(FAST_ECO_STEPS)/eco_route.odb $(FAST_ECO_RESULTS)/6_1_fill.odb
 	$(FAST_ECO_ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds
+
+# a report script of the configuration's own on the built tree
+FAST_CTS_REPORT = $(dir $(FAST_CONFIG))cts_report.tcl
+
+.PHONY: fast-cts-report
+
+fast-cts-report:
+	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' RUN_SCRIPT=$(CURDIR)/$(FAST_CTS_REPORT) RUN_LOG_NAME_STEM=cts_report run

@@ -38,3 +38,10 @@ unit-gates-bad:
 	done
 	@echo "unit_gates failed on both netlists of release 2.1"
 include fast_gates/proof.mk
+
+# the tree step's figures again after the tree's repair: difference stage setup at SS and hold at
+# FF, engine skews, port registers' offset, macro leads
+.PHONY: gates-cts-report
+
+gates-cts-report:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-cts-report $(GATES_SETTINGS)
