@@ -37,9 +37,8 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
 
-# make alone rebuilds every result from the checkout: the four layouts, signed off with their own
-# checks, and then the hand-off views of release 1.0, release 1.1, the grade and release 2.1, each
-# checked.
+# make alone rebuilds every result from the checkout: the five layouts, signed off with their own
+# checks, and then the hand-off views of releases 1.0, 1.1, 2.0, 2.1 and 2.2, each checked.
 .DEFAULT_GOAL := all
 all:
 	$(MAKE) --no-print-directory signoff
@@ -47,14 +46,16 @@ all:
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory fast-views
 	$(MAKE) --no-print-directory lp-views
+	$(MAKE) --no-print-directory gates-views
 
-# Release 1.0 and then release 2.1 are laid out beside the 1.2 GHz grade, on eight threads each,
-# the grade and release 2.1 through their timing ECO stages. Release 1.0, the release 1.1 ECO on
-# its layout, the grade and release 2.1 are then signed off in turn. Each layout is made by a make
-# of its own with one job, because the flow's stages race under make -j.
+# Release 1.0 and then release 2.1 are laid out beside the 1.2 GHz grade and then release 2.2, on
+# eight threads each, the grade and releases 2.1 and 2.2 through their timing ECO stages. Release
+# 1.0, the release 1.1 ECO on its layout, the grade and releases 2.1 and 2.2 are then signed off in
+# turn. Each layout is made by a make of its own with one job, because the flow's stages race
+# under make -j. Release 2.1's own checks report its listed miss and go on.
 signoff:
 	( $(MAKE) --no-print-directory -j1 final && $(MAKE) --no-print-directory -j1 lp-eco ) & first=$$!; \
-	$(MAKE) --no-print-directory -j1 fast-eco; grade=$$?; \
+	$(MAKE) --no-print-directory -j1 fast-eco && $(MAKE) --no-print-directory -j1 gates-eco; grade=$$?; \
 	wait $$first && test $$grade -eq 0
 	status=0; \
 	signoff run signoff/baffin_jnd.toml || status=1; \
@@ -62,6 +63,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory gates-signoff || status=1; \
 	exit $$status
 
 # Synthesis through global placement. The flow itself stops on unconstrained timing, a loose
@@ -124,7 +126,7 @@ ci-flow-release:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
-ci-proof: fast-proof lp-proof gates-proof
+ci-proof: fast-proof lp-proof gates-proof gates-proof-bad
 
 clean:
 	rm -rf $(WORK)

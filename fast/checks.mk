@@ -17,19 +17,28 @@ FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_SIGNED) CHECK_NETLIST=$(FAST_SIGNED)/
 
 # like own-checks, on the layout as it stands
 # A check named in FAST_LISTED_MISSES that fails is reported and does not fail the target, as long
-# as signoff/pending lists it. Release 2.1 names the unit gate check this way, since it is
-# withdrawn with that miss and still rebuilt.
+# as signoff/pending lists it with every figure that its FAIL lines print. Release 2.1 names the
+# unit gate check this way, since it is withdrawn with that miss and still rebuilt.
 FAST_LISTED_MISSES =
+FAST_EXTRA_CHECKS =
 
 fast-own-checks: fast-src
 	ls $(addprefix $(FAST_SIGNED)/6_final.,odb v spef) > /dev/null
+	@mkdir -p $(FAST_CHECKS_DIR)
 	@status=0; \
-	for check in reset-sim gated-flops unit-gates slvt-share scan-shift fast-check-floorplan power-summary; do \
+	for check in reset-sim gated-flops unit-gates slvt-share scan-shift fast-check-floorplan power-summary \
+	    $(FAST_EXTRA_CHECKS); do \
+	  log=$(FAST_CHECKS_DIR)/$$check.log; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check $(FAST_CHECK_SETTINGS) \
-	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb && continue; \
-	  key=$$(echo $$check | tr - _); \
-	  if echo " $(FAST_LISTED_MISSES) " | grep -q " $$check " && grep -q "^$$key " signoff/pending; then \
-	    echo "$$check: FAIL, a listed miss of this release (signoff/pending, $$key)"; \
+	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb > $$log 2>&1; code=$$?; \
+	  cat $$log; \
+	  test $$code -eq 0 && continue; \
+	  row=$$(grep "^$$(echo $$check | tr - _) " signoff/pending); \
+	  figures=$$(grep -o "FAIL, .*" $$log | sed 's/^FAIL, //' | sort -u); \
+	  listed=$$(echo " $(FAST_LISTED_MISSES) " | grep -c " $$check "); \
+	  if [ "$$listed" = 1 ] && [ -n "$$row" ] && [ -n "$$figures" ] && \
+	     echo "$$figures" | while read -r figure; do echo "$$row" | grep -qF -- "$$figure" || exit 1; done; then \
+	    echo "$$check: FAIL, a listed miss of this release with the figure that signoff/pending gives"; \
 	  else \
 	    status=1; \
 	  fi; \

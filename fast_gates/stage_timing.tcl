@@ -31,6 +31,24 @@ if {[catch {
   read_sdc [file join [file dirname [info script]] .. fast func.sdc]
   set_case_analysis 0 [get_ports scan_en]
   source [file join [file dirname [info script]] stage_report.tcl]
+
+  # the specification's window for the engine skews at SS, setup at SS and hold at FF
+  set low [tcl::mathfunc::min {*}$stage_skews]
+  set high [tcl::mathfunc::max {*}$stage_skews]
+  if {$corner eq "SS"} {
+    set slack $stage_worst_setup
+    set figure [format "SS: engine skew %+.1f to %+.1f ps (window -10 to +10 ps), stage setup %+.1f ps" $low $high $slack]
+  } else {
+    set slack $stage_worst_hold
+    set low 0.0
+    set high 0.0
+    set figure [format "FF: stage hold %+.1f ps" $slack]
+  }
+  if {$low < -10.0 || $high > 10.0 || $slack < 0.0} {
+    puts "stage_timing: FAIL, $figure"
+    exit 1
+  }
+  puts "stage_timing: PASS, $figure"
 } message]} {
   puts "stage_timing: FAIL, $message"
   exit 1

@@ -20,5 +20,6 @@ ci-lp:
 
 ci-flow-lp:
 	$(MAKE) --no-print-directory ci-flow-grade $(LP_SETTINGS)
+	$(MAKE) --no-print-directory unit-gates-bad-lp
 
 include fast_lp/proof.mk

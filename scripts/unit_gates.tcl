@@ -4,8 +4,12 @@ DESIGN="$1" timeout 600 openroad -exit -no_init -no_splash -threads 3 "$0"; stat
 
 # Each SAD engine, the aligner and the masking filter must have a clock gate of its own. An engine
 # is the difference, adder-tree and accumulator registers of its instance, wherever its operand
-# register sits, and the aligner and the filter are every register of their instances.
+# register sits, and the aligner and the filter are every register of their instances. An engine
+# has 98 registers and none on clk. The aligner's gate enable and the filter's enables and
+# sequence counters see every edge, so at most 1 and 18 of their registers may be on clk.
 set engines 16
+set engine_registers 98
+set free_limit {aligner 1 "masking filter" 18}
 
 if {[catch {
   source [file dirname [info script]]/read_design.tcl
@@ -107,6 +111,16 @@ if {[catch {
     if {![llength $gates]} {
       lappend misses "$unit: no clock gate"
     }
+    if {[string match engine* $unit]} {
+      if {[dict get $unit_flops $unit] != $engine_registers} {
+        lappend misses "$unit: [dict get $unit_flops $unit] registers, not $engine_registers"
+      }
+      if {$free_count} {
+        lappend misses "$unit: $free_count registers on clk"
+      }
+    } elseif {$free_count > [dict get $free_limit $unit]} {
+      lappend misses "$unit: $free_count registers on clk, more than [dict get $free_limit $unit]"
+    }
     puts [format "  %-16s %4d registers, %d behind %d gates (%s), %d on clk" $unit [dict get $unit_flops $unit] \
       [expr {[dict get $unit_flops $unit] - $free_count}] [llength $gates] [join $gates " "] $free_count]
   }
@@ -122,7 +136,8 @@ if {[catch {
     foreach miss $misses {
       puts "  $miss"
     }
-    puts "unit_gates: FAIL, [llength $misses] of [llength $units] units without a clock gate of their own"
+    set failing [lsort -unique [lmap miss $misses { lindex [split $miss :] 0 }]]
+    puts "unit_gates: FAIL, [llength $failing] of [llength $units] units without clock gates of their own"
     exit 1
   }
   puts "unit_gates: PASS, each of [llength $units] units (16 engines, the aligner and the masking filter) has clock gates of its own"

@@ -94,8 +94,8 @@ name = "block_gate_always_open"
 build = "sed -i \"s/gate_open <= ~sequence_valid | (step >= 9'd510);/gate_open <= 1'b1;/\" build/fast_gates/src/rtl/jnd_search_sequencer.sv"
 fails = "bench"
 
-# one engine's own gate held shut, which the bench sees in that engine's SADs, and held open,
-# which changes no port and only the engine gate assertions catch
+# one engine's own gate held shut, which the engine gate assertions catch first and which leaves
+# that engine's SADs wrong, and held open, which changes no port and only those assertions catch
 [[fault]]
 name = "engine_5_gate_shut"
 build = "sed -i \"s/assign gate_enable = engines_open | reset;/assign gate_enable = (4 * q + m == 5) ? 1'b0 : engines_open | reset;/\" build/fast_gates/src/rtl/jnd_distribution.sv"
