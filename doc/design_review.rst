@@ -515,3 +515,160 @@ The findings are Q-1 to Q-3.
        sixteen engines as one unit and at the sequencer's ports, with
        ``scan_en`` free.
      - the specification and release 2.1's proofs
+
+
+Engine clock gates
+==================
+
+The plan of release 2.2, which gives each SAD engine its own clock gate again
+on release 2.1, was reviewed once before the work, against the requirements,
+the whole plan and release 2.1's specification, patches and sign-off record.
+No port fault was found, since each engine's registers keep release 2.1's
+enable. The plan carried the fixes of S-1 to S-5 before the work began.
+
+.. list-table:: Engine clock gate findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-1
+     - A check that asks for every flop of each engine, of the aligner and of
+       the masking filter to be clocked through a gate fails on every
+       release, since the filter's ``phase``, ``step``, ``scaling``,
+       ``work_enable``, ``read_request`` and ``push`` and the aligner's
+       ``gate_open`` are on ``clk``. Counting gated flops alone would pass a
+       unit that has no gate.
+     - high
+     - A unit passes when it has at least one gate of its own and every gate
+       that clocks one of its flops clocks no flop of another of these
+       units. Its flops on ``clk`` are listed by name. Release 2.1 fails,
+       since engine 5's ``difference`` register shares group 1's gate with
+       engines 4, 6 and 7.
+     - ``scripts/unit_gates.tcl`` on releases 1.0, 1.1 and 2.0 (pass), 2.1
+       (fail) and 2.2 (run unit-gates-1)
+   * - S-2
+     - ``make signoff`` rebuilds release 2.1 with its recorded checksums, so
+       at release 2.2's commit the new check fails on it in every run, and a
+       pending row kept only until release 2.2 is released leaves every later
+       run failing.
+     - medium
+     - Release 2.1's miss stays in the pending list with its figure as the
+       miss of a withdrawn release. ``make signoff`` reports it and goes on
+       to the other releases. Running the check as an expected failure on
+       release 2.1 was not taken, because it would turn a standing miss into
+       a passing item.
+     - the pending list and the clean ``make signoff`` run of release 2.2
+   * - S-3
+     - Release 2.1's worst difference path (group 1's ``operand_segment`` to
+       engine 5's ``difference``, +17.3 ps at SS) starts and ends on one gated
+       net. In release 2.2 it launches on the stage gate's tree and captures
+       on the engine gate's tree, with ``partial_valid`` and
+       ``partial_first`` into each accumulator crossing the same way, 1,248
+       endpoints in all. A capture clock 17.3 ps early fails setup, one a
+       few ps late eats hold at FF, and the 1,568 engine flops are about a
+       quarter of the mean arrival that holds the port registers' offset.
+     - medium
+     - The tree step holds each engine's mean arrival within -10 to +10 ps
+       of its group's stage registers at SS, a window derived in the
+       specification from release 2.1's stage setup and hold, taps a gate
+       again where it misses, and prints the stage's setup at SS, its hold
+       at FF and the port offset before routing. The power bound covers any
+       hold buffers.
+     - release 2.2's tree step record and its sign-off timing and clocks
+       checks (run gates-signoff-1)
+   * - S-4
+     - The requirements give each engine its own reference slice and the
+       plan an engine operand register, but in release 2.1 engines 4 to 7
+       read pixels 0 to 7, 1 to 8, 2 to 9 and 3 to 10 of one 88-bit register
+       behind a gate that serves four engines. A check keyed on module
+       boundaries would also pass if an engine's own registers were moved
+       into ``jnd_distribution``.
+     - medium
+     - The specification defines an engine as its differences, adder tree
+       and accumulator with their registers, and its reference slice as its
+       own 64-bit window of the group's segment. The operand register that
+       feeds an engine is the group's shared stage at the edge of the former
+       engine operand register, so the five-cycle reference path holds. The
+       check keys on each engine instance's registers.
+     - the specification, section Engine clock gates, and
+       ``scripts/unit_gates.tcl``
+   * - S-5
+     - Each group keeps its row gate and its stage gate, so sixteen gates are
+       added (61 on the free clock, not twelve more than 45). Per-engine
+       enable registers would be four identical copies of ``engines_open``
+       per group with hundreds of picoseconds of slack.
+     - low
+     - Sixteen gates are added, 61 in all, and each group's ``engines_open``
+       drives its stage gate and its four engine gates.
+     - release 2.2's synthesized netlist (61 clock gates)
+
+Release 2.2 itself, given as the specification with its section Engine clock
+gates of the power-recovered grade and the change (the RTL patch, the tree
+step, the unit gate check, the proof, the faults and the make wiring), was
+then reviewed by a reviewer who had no part in it and who reported only
+faults shown with a failing case. No fault was found in the register edges,
+the enables, reset, scan, the proof or the faults. The findings are U-1 to
+U-5.
+
+.. list-table:: Release 2.2 review findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U-1
+     - The specification derived the +10 ps bound of the skew window from
+       engine 0's hold alone and claimed about +9 ps of hold at FF. Engines
+       that arrived early in release 2.1 hide thinner margins: at zero skew
+       engine 5 has +4.0 ps of hold at FF, so at +10 ps it would miss hold
+       by 6 ps. The tree step's own report read hold +1.5 ps on engine 7 at
+       +1.1 ps of skew before repair.
+     - medium
+     - The derivation is restated from the zero-skew margins of every engine:
+       setup bounds the window from below, and hold above about +4 ps rests on
+       the flow's repair and the power bound.
+     - the specification, section Engine clock gates, subsection Clock tree
+   * - U-2
+     - ``scripts/unit_gates.tcl`` passed release 2.2's synthesized netlist
+       with engine 5's 64 ``difference`` registers moved to ``clk``, since a
+       unit passed with any one gate of its own and its flops on ``clk`` were
+       only listed.
+     - medium
+     - An engine must have exactly 98 registers and none on ``clk``, and the
+       aligner and the filter at most 1 and 18 on ``clk``. That netlist is
+       now one of the check's bad inputs.
+     - ``make unit-gates-bad`` (also in CI, after release 2.2's synthesis)
+   * - U-3
+     - Nothing compared the engine skews with the specification's window.
+       An estimate on the repaired tree put engine 6 at +11.8 ps, against
+       +7.8 ps at the tree step.
+     - low
+     - ``make stage-check`` reads the routed block with sign-off's
+       parasitics and fails outside the window or on negative setup or hold
+       in the stage. It runs in release 2.2's own checks and fails on
+       release 2.1 (engine 5 at -11.6 ps).
+     - release 2.2's own checks and ``make stage-check-bad``
+   * - U-4
+     - The bad-input targets of the new check and proof ran in no target,
+       and release 2.1's exemption took any failure of the unit gate check,
+       a crash included, as its listed miss.
+     - low
+     - The exemption holds only when every FAIL line of the check prints a
+       figure that the pending row gives. CI runs the check's bad inputs and
+       the proof's fault.
+     - ``fast/checks.mk`` and CI's groups ``ci-flow-lp``, ``ci-flow-gates``
+       and ``ci-proof``
+   * - U-5
+     - The tree step and the specification cited a run record that did not
+       exist.
+     - low
+     - The record of release 2.2's layout runs is written with the figures
+       that the tree step printed in each attempt.
+     - run gates-signoff-1

@@ -1461,3 +1461,150 @@ release 1.1's, locked as for release 2.0. The distribution with its sixteen
 engines, taken as one unit, and the sequencer are each proved equal to release
 2.0 at their ports in every cycle after reset, with ``scan_en`` free, since
 the modules inside the unit no longer have release 2.0's ports.
+
+Engine clock gates of the power-recovered grade
+===============================================
+
+Release 2.2 is release 2.1 with a clock gate of its own in every SAD engine.
+The requirements ask each engine, the aligner and the masking filter to have
+their own clock gates. Release 2.1 clocks the difference, adder-tree and
+accumulator registers of each group of four engines from one gate, so it
+misses that requirement, and no check of the project measured it. Release 2.1
+is withdrawn from integration, and release 2.2 replaces it at 833 ps with
+release 2.1's function, ports, throughput, outline, pins, pin order and
+monitor keep-out, so it drops in for releases 2.0 and 2.1.
+
+Engines and the shared operand stage
+------------------------------------
+
+An engine is its eight absolute differences, its adder tree and its 14-bit
+accumulator, with their registers (``difference``, ``partial_low``,
+``partial_high`` and ``sad`` of ``u_search/g_engine[e].u_engine``, 98 flops).
+Its reference slice is its own 64-bit window of its group's segment, pixels
+e to e+7 of the group's 88-bit word. The operand register that feeds an
+engine's differences is its group's shared operand stage in
+``jnd_distribution``, one per group of four engines. The stage is clocked on
+the same edge as the engine operand register of releases 1.0 to 2.0, so the
+reference path still takes five cycles from the bank address register to the
+operand register. The shared stage carries most of release 2.1's saving and
+stays.
+
+.. list-table:: Clock gates of a group of four engines
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - gate
+     - enable
+     - clocks
+   * - ``g_group[q].u_gate`` (row gate)
+     - ``gate_open``, as in release 2.1
+     - the group's row registers (segment, current row, valid, first, last)
+   * - ``g_group[q].u_stage_gate``
+     - ``engines_open | reset``
+     - the shared operand stage and its valid, first and last bits, and in
+       group 0 the SAD mark
+   * - ``g_group[q].g_engine[m].u_gate``, one for each engine
+     - ``engines_open | reset``
+     - the difference, adder-tree and accumulator registers of engine 4q+m
+
+Each group's registered ``engines_open`` drives its stage gate and its four
+engine gates, and every gate's test enable is ``scan_en``. The engine
+registers move from the group's gated clock to their engine's own, with the
+same enable, so every register loads on exactly the edges of release 2.1.
+Sixteen gates are added, and the free clock carries 61 gates in place of 45.
+Two assertions in each engine's scope check the enable that reaches its gate:
+it is asserted in every cycle in which the group's operand, difference or
+partial stage holds a row, and shut in every cycle with no row in the group
+and no SAD mark.
+
+Unit clock gate check
+---------------------
+
+``scripts/unit_gates.tcl`` checks the requirement on the synthesized and the
+final netlist of every release, in the own checks of each configuration. It
+traces the clock pin of every flop back through the tree's buffers and
+inverters to a clock gate or to ``clk``. A unit passes when at least one gate
+clocks one of its flops and every gate that clocks a flop of the unit clocks
+no flop of another unit. The units are the sixteen engines (their registers
+as defined above, wherever the module that holds them), the aligner and the
+masking filter (every register of their instances). Flops of these units on
+``clk`` are listed by name, since they are enables and sequence counters
+that must see every edge: the aligner's ``gate_open`` and eighteen flops of
+the masking filter (``phase``, ``step``, ``scaling``, ``work_enable``,
+``read_request``, ``push`` and three flops that synthesis names by number).
+An engine must have exactly its 98 registers and none on ``clk``, and the
+aligner and the filter at most 1 and 18 on ``clk``. A register that no unit
+claims may share a gate with a unit. The check fails on release 2.1 and on
+release 2.2's synthesized netlist with engine 5's ``difference`` registers
+moved to ``clk`` (``make unit-gates-bad``).
+
+.. list-table:: Unit clock gate check by release
+   :header-rows: 1
+   :widths: 20 80
+
+   * - release
+     - result
+   * - 1.0, 1.1, 2.0
+     - pass on both netlists: each engine's own gate (``u_engine/u_gate``),
+       the aligner's gate and the filter's two gates
+   * - 2.1
+     - fails on both netlists: 16 of 18 units share a gate (engine 5's
+       ``difference`` registers are on ``g_group[1].u_engine_gate`` with
+       engines 4, 6 and 7). This is the listed miss of a withdrawn release.
+   * - 2.2
+     - passes on both netlists
+
+Clock tree
+----------
+
+The difference stage launches on the stage gate's tree and captures on each
+engine gate's tree, and the accumulator's controls (``partial_valid`` and
+``partial_first``) cross the same way. The skew of an engine is the mean clock
+arrival at SS of its 98 registers less that of its group's stage registers.
+It must lie within -10 to +10 ps at SS on the routed block, and the tree step
+aims at zero.
+
+The window comes from release 2.1's routed stage, read on its sign-off
+parasitics by ``fast_gates/stage_timing.tcl``. A skew s adds about s to the
+stage's setup and takes about as much from its hold. At zero skew the
+smallest setup at SS was +28.9 ps (engine 5, +17.3 ps at its skew of
+-11.6 ps), so -10 ps keeps about +19 ps, well above the block's worst setup
+of +7.4 ps. At zero skew the smallest hold at FF was +4.0 ps (engine 5, +15.4 ps
+at -11.4 ps), so a skew beyond about +4 ps costs hold buffers on such paths.
+Hold is therefore left to the flow's repair, which inserts them, and the
+power bound counts them. The upper bound of +10 ps keeps that cost to a few
+paths of the stage. ``make stage-check``, one of release 2.2's own checks,
+holds the routed block to the window and to non-negative setup at SS and hold
+at FF in the stage. It fails on release 2.1 (``make stage-check-bad``, engine
+5 at -11.6 ps).
+
+The tree builder balances gated subtrees coarsely. On release 2.2's placement
+it gave the engine gates 15 to 78 ps of skew against their stage gates, put
+the aligner's subtree 41 ps ahead of the mean of all registers and left the
+port registers up to 41 ps behind that mean. The tree step
+(``fast_gates/tree.tcl``, after release 2.1's) therefore moves every register
+gate but the macro gates toward an aim for its registers' mean arrival at SS.
+A gate that is late is tapped from an earlier tree net, and a gate that is
+early gets one or two buffers in front of its clock pin, sized to the aim.
+
+.. list-table:: Aims of the tree step
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - gates
+     - aim
+     - tolerance
+   * - every register gate but the stage and engine gates
+     - the mean arrival of all registers
+     - 10 ps
+   * - each group's stage gate, with its engine gates' buffers
+     - 8 ps ahead of the group's row registers, since the stage registers
+       load the row registers' words directly
+     - 5 ps
+   * - each engine gate, behind a buffer of its own beside its stage gate
+     - the mean arrival of its group's stage registers
+     - the buffer size nearest the aim
+
+The tree step prints the engine skews, the stage's setup at SS and hold at
+FF with placement parasitics, and the port registers' offset, and ``make
+gates-cts-report`` prints them again after the tree's repair.
