@@ -50,20 +50,35 @@ all:
 
 # Release 1.0 and then release 2.1 are laid out beside the 1.2 GHz grade and then release 2.2, on
 # eight threads each, the grade and releases 2.1 and 2.2 through their timing ECO stages. Release
-# 1.0, the release 1.1 ECO on its layout, the grade and releases 2.1 and 2.2 are then signed off in
-# turn. Each layout is made by a make of its own with one job, because the flow's stages race
-# under make -j. Release 2.1's own checks report its listed miss and go on.
+# 1.0 and the release 1.1 ECO on its layout are signed off while release 2.2 is laid out, and the
+# grade and releases 2.1 and 2.2 in turn once every layout is made. Each layout is made by a make
+# of its own with one job, because the flow's stages race under make -j. Release 2.1's own checks
+# report its listed miss and go on.
+SIGNOFF_LOGS = $(CURDIR)/build/signoff_logs
+
 signoff:
-	( $(MAKE) --no-print-directory -j1 final && $(MAKE) --no-print-directory -j1 lp-eco ) & first=$$!; \
+	mkdir -p $(SIGNOFF_LOGS)
+	( $(MAKE) --no-print-directory -j1 final && $(MAKE) --no-print-directory -j1 lp-eco && \
+	  $(MAKE) --no-print-directory release-signoff > $(SIGNOFF_LOGS)/release.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/release.status ) & first=$$!; \
 	$(MAKE) --no-print-directory -j1 fast-eco && $(MAKE) --no-print-directory -j1 gates-eco; grade=$$?; \
-	wait $$first && test $$grade -eq 0
+	wait $$first; \
+	cat $(SIGNOFF_LOGS)/release.log; \
+	test $$grade -eq 0 && test -f $(SIGNOFF_LOGS)/release.status
+	status=$$(cat $(SIGNOFF_LOGS)/release.status); \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory gates-signoff || status=1; \
+	exit $$status
+
+# release 1.0 and release 1.1, each signed off with its own checks
+.PHONY: release-signoff
+
+release-signoff:
 	status=0; \
 	signoff run signoff/baffin_jnd.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory fast-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory gates-signoff || status=1; \
 	exit $$status
 
 # Synthesis through global placement. The flow itself stops on unconstrained timing, a loose

@@ -13,6 +13,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # extracted parasitics at both corners
 # One SPEF read for all corners leaves fast-corner hold a few ps off sign-off's.
@@ -20,6 +21,18 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $steps/eco_before.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $steps/eco_before.spef
+}
+
+# port budgets from the mean arrival on the extracted block
+# 6_final.sdc keeps the reference register that the tree step chose, whose arrival on the routed
+# block can lie several ps from the mean that sign-off takes: release 2.2's first layout read
+# +8.9 ps here and -0.2 ps in sign-off on a state input (run gates-signoff-1). A configuration
+# that names ECO_SDC has its constraints read again here, so that the reference is chosen as
+# sign-off chooses it.
+if {[env_var_exists_and_non_empty ECO_SDC]} {
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  source $::env(BACKEND_SCAN_TCL)
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -46,12 +59,50 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# A configuration that names ECO_SLEW_LIMIT has each driver of a net whose slew exceeds that
+# limit swapped to the next faster Vt of the same cell, which keeps its footprint and pins, so
+# that no net is routed again: release 2.2's first layout had four pins of one net 2 ps over the
+# library's 320 ps in sign-off, and repair_design's buffers there sent the block to a detailed
+# route that counted over a million violations (run gates-signoff-1). A resized cell that changes
+# width touches its nets.
 # Setup only, with 8 ps to spare for the difference between this extraction and sign-off's, and
 # hold only where it fails, since the flow's 15 ps hold margin would rebuild hundreds of paths
 # that sign-off passes. Unchanged cells are locked around the legalisation, so that only new and
 # resized cells move.
 remove_fillers
 global_route -start_incremental
+if {[env_var_exists_and_non_empty ECO_SLEW_LIMIT]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  set report $steps/slew_violators.rpt
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set handle [open $report r]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} {
+      set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend drivers [get_full_name [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  close $handle
+  foreach name [lsort -unique $drivers] {
+    # odb keeps the brackets of the netlist's names escaped
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 971 "timing ECO: driver $name not found in the database"
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> cell vt]} {
+      set faster [$db findMaster ${cell}_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]]
+      if {$faster ne "NULL"} {
+        $inst swapMaster $faster
+        utl::info FLW 970 "timing ECO: $name from $master to [$faster getName] for slew"
+      }
+    }
+  }
+  set_max_transition 1000 [current_design]
+}
 repair_timing -setup -setup_margin 8 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0 -verbose
 set statuses {}
@@ -81,7 +132,8 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set inst_name [$inst getName]
-      if {![info exists place_before($inst_name)] || [lindex $place_before($inst_name) 0] ne [$inst getLocation]} {
+      if {![info exists place_before($inst_name)] || [lindex $place_before($inst_name) 0] ne [$inst getLocation]
+          || [[$db findMaster [lindex $place_before($inst_name) 1]] getWidth] != [[$inst getMaster] getWidth]} {
         set changed 1
         break
       }

@@ -16,7 +16,10 @@ foreach line [split [read $handle] \n] {
   if {[string trim $line] eq ""} {
     continue
   }
-  lassign $line name master_name
+  # not a list: odb's names keep their brackets escaped
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master_name]} {
+    utl::error FLW 972 "timing ECO: unparsed swap line: $line"
+  }
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {

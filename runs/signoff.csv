@@ -44,6 +44,21 @@ baffin_jnd_fast,setup_slack_ns,0.028714
 baffin_jnd_fast,synth_cells,47561
 baffin_jnd_fast,timed_endpoints,42010
 baffin_jnd_fast,wire_length_um,300938
+baffin_jnd_fast_gates,bench_cycles_per_block,512
+baffin_jnd_fast_gates,bench_window_end_ns,64318
+baffin_jnd_fast_gates,bench_window_start_ns,605
+baffin_jnd_fast_gates,cell_area_um2,6559.08
+baffin_jnd_fast_gates,core_area_um2,28208.2
+baffin_jnd_fast_gates,die_area_um2,28953.4
+baffin_jnd_fast_gates,excepted_endpoints,0
+baffin_jnd_fast_gates,exceptions,1
+baffin_jnd_fast_gates,hold_slack_ns,0.008963
+baffin_jnd_fast_gates,period_ns,0.833
+baffin_jnd_fast_gates,power_mw,53.5396
+baffin_jnd_fast_gates,setup_slack_ns,0.008871
+baffin_jnd_fast_gates,synth_cells,45668
+baffin_jnd_fast_gates,timed_endpoints,34410
+baffin_jnd_fast_gates,wire_length_um,291943
 baffin_jnd_fast_lp,bench_cycles_per_block,512
 baffin_jnd_fast_lp,bench_window_end_ns,64318
 baffin_jnd_fast_lp,bench_window_start_ns,605
