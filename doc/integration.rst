@@ -556,6 +556,9 @@ release-4, and the runs are recorded in ``runs/views-5.rst``.
 Release 2.1, power recovery of the grade
 ========================================
 
+Release 2.1 is withdrawn from integration and replaced by release 2.2 (section
+Release 2.2, engine clock gates of the grade).
+
 Release 2.1 is the 1.2 GHz grade with less power: release 2.0's function,
 ports, throughput, outline, pins, pin order and monitor keep-out at 833 ps,
 signed off by ``signoff/baffin_jnd_fast_lp.toml`` against release 2.0's final
@@ -616,6 +619,63 @@ hold at the inputs, 29 and 15 ps for hold at the outputs. Setup at SS inside
 the block keeps +7.4 ps where release 2.0 kept +28.7 ps, and the port
 registers' clock offset is 39.7 ps of the 41.7 ps allowed.
 
+
+Release 2.2, engine clock gates of the grade
+============================================
+
+Release 2.2 replaces release 2.1, which is withdrawn from integration: release
+2.1 clocks the difference, adder-tree and accumulator registers of each group
+of four SAD engines from one gate and so misses the requirement that each
+engine has its own clock gates. Release 2.2 gives each engine its own gate
+beside its group's stage gate and keeps release 2.1's function, ports, pin
+order, outline and monitor keep-out at 833 ps, signed off by
+``signoff/baffin_jnd_fast_gates.toml`` against release 2.1's final database
+for pins, pin order and outline (specification, section Engine clock gates of
+the power-recovered grade). It is built by ``make gates-eco``, signed off by
+``make gates-signoff``, and ``make gates-views`` writes and checks its views in
+``build/views_fast_gates/``. It is signed off in the workspace (run
+gates-signoff-1, commit ddc2187) and has no tag yet.
+
+For the chip nothing changes at the pins. The views are new and must replace
+release 2.1's, since the tree, the hold buffers and the port registers' clock
+arrivals differ.
+
+.. list-table:: Release 2.2 against release 2.1 for the chip
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 2.2
+     - release 2.1
+   * - full-load power (estimate)
+     - 53.5 mW, 26.28 mW of it in standard cells by the power summary
+     - 54.0 mW, 26.74 mW
+   * - setup / hold slack at SS
+     - +8.9 / +33.3 ps
+     - +7.4 / +20.1 ps
+   * - hold slack at TT / FF
+     - +19.3 / +9.0 ps
+     - +14.0 / +6.6 ps
+   * - clock slew at TT
+     - 39.5 ps
+     - 34.3 ps
+   * - port registers' offset, functional mode at SS
+     - 19.2 ps
+     - 23.9 ps
+   * - static IR drop at TT (estimate)
+     - 0.76%
+     - 0.75%
+   * - scan chains
+     - 16 chains of 410 and 411 flops (6,567)
+     - 16 chains of 410 and 411 flops
+   * - placed cells
+     - 48,024 and 9 macros
+     - 48,021 and 9 macros
+
+The views passed the project's checks (run gates-signoff-1): every interface
+within 6.0 ps of flat timing without derates, and the abstract's 307 pins and
+keep-out. The chip's test program must take release 2.2's chains from its netlist,
+since they are stitched again on the new placement.
 
 Open items
 ==========

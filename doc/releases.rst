@@ -33,11 +33,80 @@ pins, pin order and outline, and keeps release 2.1's goal of ``power_mw`` at
 most 56.62 mW. Full-load standard-cell power at TT must stay at most 27.28 mW
 (release 2.1's 26.741 mW plus 2%).
 
-Release 2.2 is in progress. Its layout is being made, none of its figures has
-been measured, it has no tag yet and it is not signed off. Release 2.1's thin
-margins are to be read again on the new layout: setup at SS (+7.4 ps), the
-difference stage (+17.3 ps), hold at FF (+6.6 ps) and the port registers'
-clock offset (39.7 of 41.7 ps).
+Release 2.2 is signed off in the workspace (run gates-signoff-1, commit
+ddc2187): ``signoff run signoff/baffin_jnd_fast_gates.toml`` ended in SIGNOFF
+PASS with 30 checks, and its own checks passed, the unit gate check and the
+stage check among them. It has no tag yet. The clean ``make signoff`` of all
+five releases and the ``--release`` run are still to be made.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.2 (gates-signoff-1)
+     - release 2.1 (lp-signoff-2, signoff-11)
+   * - setup at SS / TT / FF
+     - +8.9 / +101.1 / +131.9 ps
+     - +7.4 / +90.0 / +130.8 ps
+   * - hold at SS / TT / FF
+     - +33.3 / +19.3 / +9.0 ps
+     - +20.1 / +14.0 / +6.6 ps
+   * - difference stage, setup at SS / hold at FF
+     - +29.0 / +16.7 ps
+     - +17.3 / +15.2 ps
+   * - engine skew against the stage registers at SS
+     - +0.2 to +6.5 ps
+     - -11.6 to +2.6 ps
+   * - port registers' offset, functional mode at SS
+     - 19.2 ps (at most 41.65)
+     - 23.9 ps
+   * - clock slew at TT
+     - 39.5 ps
+     - 34.3 ps
+   * - clock gates on the free clock
+     - 61
+     - 45
+   * - clock network power / wire capacitance
+     - 7.22 mW / 46.7 pF
+     - 7.60 mW / 47.2 pF
+   * - full-load standard-cell power (power summary, TT)
+     - 26.277 mW (at most 27.28)
+     - 26.741 mW
+   * - idle / quarter load
+     - 11.9% / 32.3%
+     - 11.0% / 31.6%
+   * - ``power_mw`` in sign-off
+     - 53.54 mW (at most 56.62)
+     - 53.99 mW
+   * - hold buffers / placed cells
+     - 1,687 / 48,024
+     - 1,677 / 48,021
+   * - scan chains
+     - 16 of 410 and 411 flops
+     - 16 of 410 and 411 flops
+
+The tree step took eight attempts, three of them stopped at the hook's own
+report, before each engine gate sat behind a sized buffer beside its stage
+gate, every early register gate was delayed toward the mean of all registers
+and the stage gates sat 8 ps ahead of their row gates (runs/gates-signoff-1.rst).
+The first sign-off failed setup at SS by 0.24 ps on a state input and slew on
+four pins of one net by 2 ps. The timing ECO now reads release 2.2's
+constraints again on its own extraction, so that the port reference is
+sign-off's, and swaps drivers over 304 ps of slew to a faster Vt. It swapped
+46 cells and routed no net again.
+
+Open items
+----------
+
+- The clean ``make signoff`` has not been run at release 2.2's commit, so
+  releases 1.0 to 2.1 have not been rebuilt against their checksums with the
+  changed ``fast/timing_eco.tcl`` and ``fast/timing_eco_swap.tcl``, whose new
+  steps they do not enable.
+- The macro clock-gate leads at the tree step were 22.9 to 53.8 ps against the
+  aim of 58 ps.
+- After the tree's repair, engine 6's skew read +11.8 ps with placement
+  parasitics, outside the window. The routed block reads +0.2 to +6.5 ps.
 
 Release 2.1
 ===========
@@ -113,9 +182,9 @@ signoff-11 gave again to within 0.1%, unless the run column names another.
      - 34.3 ps
      - 58.5 ps
      - lp-signoff-2
-   * - port registers' clock offset
-     - within 41.7 ps
-     - 39.7 ps
+   * - port registers' clock offset, largest over both modes
+     - within 41.7 ps (functional) and 250 ps (shift)
+     - 39.7 ps (functional 23.9 ps, read in gates-signoff-1)
      - 37.0 ps
      - lp-signoff-2
    * - static IR drop
@@ -228,8 +297,9 @@ Open items
   ``eco-views``, ``fast-views`` and ``lp-views`` run by hand beside the
   sign-off phase, not by one ``make`` of the target ``all``.
 * Setup at SS keeps +7.4 ps (release 2.0: +28.7 ps), the difference stage that
-  the shared operands feed keeps +17.3 ps, and the port registers' offset is
-  39.7 ps of 41.7 ps. The macro clock-gate leads at the tree step (22.7 to
+  the shared operands feed keeps +17.3 ps, and the port registers' largest
+  offset over both modes is 39.7 ps, from shift mode (bound 250 ps); in
+  functional mode it is 23.9 ps of 41.7 ps. The macro clock-gate leads at the tree step (22.7 to
   59.5 ps) did not converge to their aim.
 * The engine gates' assertions are checked by the bench only. The proofs model
   the clock gates as ideal enables and cut the search's other submodules out,

@@ -1608,3 +1608,15 @@ early gets one or two buffers in front of its clock pin, sized to the aim.
 The tree step prints the engine skews, the stage's setup at SS and hold at
 FF with placement parasitics, and the port registers' offset, and ``make
 gates-cts-report`` prints them again after the tree's repair.
+
+Results
+-------
+
+Release 2.2's layout (run gates-signoff-1) reads engine skews of +0.2 to
++6.5 ps at SS on the routed block, the stage's setup at +29.0 ps at SS and
+hold at +16.7 ps at FF, and 26.277 mW of full-load standard-cell power at TT,
+within the bound of 27.28 mW. Its timing ECO reads the constraints again on
+its own extraction (``ECO_SDC``), so that the port budgets' reference register
+is the one that sign-off takes from the routed block, and swaps the driver of
+every net whose slew exceeds 304 ps to the next faster Vt (``ECO_SLEW_LIMIT``),
+which keeps the wiring as it is.

@@ -340,13 +340,25 @@ the core utilization beside it.
      - not read
      - none
      - 6,565
+   * - `gates-signoff-1 <gates-signoff-1.rst>`_ (release 2.2's tree attempts, its first and record sign-off runs, its views, ci-5)
+     - release 2.2 in the workspace: eight tree steps to balance the engine gates against their
+       stage gates, a timing ECO that reads the constraints again and fixes slew by Vt swaps;
+       SIGNOFF PASS with ``--record`` at ddc2187, full-load standard-cell power 26.277 mW, own
+       checks and views pass
+     - +8.9
+     - 0
+     - +9.0
+     - none
+     - none
+     - 6,559
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
 (``signoff run signoff/baffin_jnd_eco.toml --record``), and under ``baffin_jnd_fast`` those of
 fast-signoff-3 (``signoff run signoff/baffin_jnd_fast.toml --record``), and under
 ``baffin_jnd_fast_lp`` those of lp-signoff-2 (``signoff run signoff/baffin_jnd_fast_lp.toml
---record``); the record check holds
+--record``), and under ``baffin_jnd_fast_gates`` those of gates-signoff-1 (``signoff run
+signoff/baffin_jnd_fast_gates.toml --record``); the record check holds
 later runs within 2% of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_

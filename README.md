@@ -7,38 +7,39 @@ sensitivity table, filters the minimum SAD with a one-pole recursive filter whos
 the block that the vector points into, and returns a 12-bit JND scale and the updated state, one
 block every 512 cycles. The block is hardened flat in ASAP7 with OpenROAD-flow-scripts and the
 project's own Tcl hooks, with nine SRAM macros. Two releases are in service: release 1.1 at
-941 ps (SS, 0.63 V, 100 C), which is signed off, and release 2.2 at 833 ps, the 1.2 GHz grade
-with the engines' own clock gates restored, which replaces release 2.1. Release 2.2 is in
-progress. Its layout is being made now, its figures are not yet measured, and it is not signed
-off.
+941 ps (SS, 0.63 V, 100 C) and release 2.2 at 833 ps, the 1.2 GHz grade with each SAD engine's
+own clock gate restored, which replaces release 2.1. Release 2.2 ends in SIGNOFF PASS with its
+own checks passing (run gates-signoff-1, in the workspace at ddc2187); its clean `make signoff`
+and its `--release` run are still to be made, so it is not yet released.
 
-<img src="runs/release-5.png" width="300" alt="routed release 2.1, run signoff-11">
+<img src="runs/gates-signoff-1.png" width="300" alt="routed release 2.2, run gates-signoff-1">
 
-Release 2.1 as routed in run signoff-11.
+Release 2.2 as routed in run gates-signoff-1: the two window bank columns, the state macro beside
+them and the monitor keep-out at the northeast corner.
 
 ## Targets and results
 
 Figures of release 1.1 come from its sign-off run eco-1 and its own checks unless the run column
-names another. Power, IR drop and the macros' timing rest on typical-only SRAM views and are
+names another, and those of release 2.2 from run gates-signoff-1 at commit ddc2187. Power, IR drop and the macros' timing rest on typical-only SRAM views and are
 estimates.
 
 | target | specification or goal | release 1.1 at 941 ps (eco-1) | release 2.2 at 833 ps | run |
 |---|---|---|---|---|
-| setup at SS / TT / FF | at least 0 | +66.7 / +174.0 / +224.2 ps | not yet measured | eco-1, signoff-11 (TT, FF) |
-| hold at SS / TT / FF | at least 0 | +10.8 / +7.7 / +3.5 ps | not yet measured | eco-1 |
-| clock slew at TT | at most 60 ps | 34.5 ps | not yet measured | eco-1 |
-| port registers' clock offset | within 5% of the period of the mean arrival (41.7 ps at 833 ps) | passes (the largest offset over both modes is 48.5 ps) | not yet measured | signoff-11 |
-| static IR drop | at most 2.5% per rail | 2.14% (estimate) | not yet measured | eco-1 |
-| full-load standard-cell power (power summary, TT) | release 2.2: at most 27.28 mW | 28.74 mW | not yet measured | own checks on eco-1 |
-| `power_mw` in sign-off | release 2.2: at most 56.62 mW | 52.9 mW, 24.6 mW in the macros (estimate) | not yet measured | eco-1 |
-| idle / quarter load | at most 15% / 40% of full-load standard-cell power | 9.0% / 30.4% | not yet measured | own checks on eco-1 |
-| gated flops | at least 90% | 91.5% (7,384 of 8,068) | not yet measured | own checks on eco-1 |
-| SLVT cells | at most 25% | 0.5% (241 of 48,577) | not yet measured | own checks on eco-1 |
-| placed cells | about 50,000 | 48,577 and 9 macros | not yet measured | eco-1 |
-| scan chains | 16 chains within one flop | 16 chains of 504 and 505 flops shift | not yet measured | own checks on eco-1 |
-| throughput | at most 512 cycles per block | 512 | not yet measured | eco-1 |
-| own clock gate for each engine, the aligner and the filter | each has a clock gate of its own | not yet run | not yet run | |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | not yet run | eco-1, signoff-8, release-2, signoff-11 |
+| setup at SS / TT / FF | at least 0 | +66.7 / +174.0 / +224.2 ps | +8.9 / +101.1 / +131.9 ps | eco-1, signoff-11 (TT, FF); gates-signoff-1 |
+| hold at SS / TT / FF | at least 0 | +10.8 / +7.7 / +3.5 ps | +33.3 / +19.3 / +9.0 ps | eco-1; gates-signoff-1 |
+| clock slew at TT | at most 60 ps | 34.5 ps | 39.5 ps | eco-1; gates-signoff-1 |
+| port registers' clock offset, functional mode at SS | within 5% of the period of the mean arrival (47.05 ps at 941 ps, 41.65 ps at 833 ps) | 34.1 ps | 19.2 ps | signoff-11; gates-signoff-1 |
+| static IR drop | at most 2.5% per rail | 2.14% (estimate) | 0.76% (estimate) | eco-1; gates-signoff-1 |
+| full-load standard-cell power (power summary, TT) | release 2.2: at most 27.28 mW | 28.74 mW | 26.277 mW | own checks on eco-1; gates-signoff-1 |
+| `power_mw` in sign-off | release 2.2: at most 56.62 mW | 52.9 mW, 24.6 mW in the macros (estimate) | 53.54 mW, 27.6 mW in the macros (estimate) | eco-1; gates-signoff-1 |
+| idle / quarter load | at most 15% / 40% of full-load standard-cell power | 9.0% / 30.4% | 11.9% / 32.3% | own checks on eco-1; gates-signoff-1 |
+| gated flops | at least 90% | 91.5% (7,384 of 8,068) | 91.1% (5,984 of 6,567) | own checks on eco-1; gates-signoff-1 |
+| SLVT cells | at most 25% | 0.5% (241 of 48,577) | 0.5% (244 of 48,024) | own checks on eco-1; gates-signoff-1 |
+| placed cells | about 50,000 | 48,577 and 9 macros | 48,024 and 9 macros | eco-1; gates-signoff-1 |
+| scan chains | 16 chains within one flop | 16 chains of 504 and 505 flops shift | 16 chains of 410 and 411 flops shift | own checks on eco-1; gates-signoff-1 |
+| throughput | at most 512 cycles per block | 512 | 512 | eco-1; gates-signoff-1 |
+| own clock gate for each engine, the aligner and the filter (`unit_gates`) | each has a clock gate of its own | passes on both netlists | passes on both netlists | gates-signoff-1 (release 1.1's netlists of signoff-11) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks), in the workspace; clean `make signoff` and `--release` not yet run | eco-1, signoff-8, release-2, signoff-11; gates-signoff-1 |
 
 ## Releases
 
@@ -49,7 +50,7 @@ estimates.
 | 2.0 | `v2.0` | c51da5d | 1.2 GHz grade at 833 ps | signoff-9, release-3 | superseded by 2.0.1 |
 | 2.0.1 | `v2.0.1` | 0d4eb96 | the grade's Liberty views timed from a cell at `clk` | views-6, release-4 | superseded |
 | 2.1 | `v2.1` | c00049f | power recovery, four engines share an operand stage and a clock gate | lp-signoff-2, signoff-11, release-5 | withdrawn, replaced by 2.2 |
-| 2.2 | none yet | none yet | each engine's own clock gate restored on release 2.1 | not yet run | in progress |
+| 2.2 | none yet | none yet | each engine's own clock gate restored on release 2.1 | gates-signoff-1 (workspace) | signed off in the workspace, not yet released |
 
 Baffin-JND releases gives each release's figures, build and history in a section of its own,
 and the integration notes say what changes for the chip.
@@ -59,9 +60,16 @@ and the integration notes say what changes for the chip.
 - Release 2.1 gates the difference, adder-tree and accumulator registers of four engines from one
   clock gate, so it misses the requirement that each engine has its own clock gate; it is
   withdrawn, and release 2.2 replaces it (Baffin-JND releases, section Release 2.1).
-- Release 2.2 is not signed off and none of its figures is measured. Release 2.1's thin margins
-  (setup +7.4 ps at SS, port registers' offset 39.7 of 41.7 ps) are to be read again on it
-  (Baffin-JND releases, section Release 2.2).
+- Release 2.2 is signed off only in the workspace (run gates-signoff-1). The clean `make signoff`
+  of all five releases, which also rebuilds releases 1.0 to 2.1 against their checksums with the
+  changed timing ECO scripts, the `--release` run and the tag `v2.2` are still to be made.
+- Release 2.2 keeps +8.9 ps of setup at SS. Its macro clock-gate leads at the tree step (22.9 to
+  53.8 ps) did not converge to the aim of 58 ps, and after the tree's repair engine 6's skew read
+  +11.8 ps with placement parasitics (routed: +0.2 to +6.5 ps) (Baffin-JND releases, section
+  Release 2.2).
+- Earlier records gave release 2.1's port registers' offset as 39.7 of 41.7 ps; that is sign-off's
+  largest offset over both modes, from shift mode (bound 250 ps). Its functional offset is 23.9 ps
+  (run gates-signoff-1).
 - In release 1.1, a second reset before the first picture after a reset has started can leave the
   streams four pictures apart, and this is not fixed (Baffin-JND releases, section Release 1.1).
 - In release 1.1, the router's repair passes moved the wiring of 172 nets that the patch did not
