@@ -102,16 +102,18 @@ early-ir:
 
 # CI's groups run side by side, each with its own log under build/ci, and the logs are printed
 # once all have ended. A group that leaves no exit status fails CI. The copies of the sources that
-# the release 1.1, grade and release 2.1 and 2.2 checks read are made first, so that no two groups
-# make them.
+# the checks of releases 1.1, 1.2 and the grade's releases read are made first, so that no two
+# groups make them.
 CI_LOGS = $(CURDIR)/build/ci
-CI_GROUPS = ci-release ci-eco ci-grade ci-lp ci-gates ci-flow-release ci-flow-grade ci-flow-lp ci-flow-gates \
-  ci-proof
+CI_GROUPS = ci-release ci-eco ci-resync ci-grade ci-lp ci-gates ci-grade-resync ci-flow-release ci-flow-resync \
+  ci-flow-grade ci-flow-lp ci-flow-gates ci-flow-grade-resync ci-proof
 
 ci:
 	$(MAKE) --no-print-directory fast-src
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory gates-src
+	$(MAKE) --no-print-directory resync-src
+	$(MAKE) --no-print-directory grade-resync-src
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
 	for group in $(CI_GROUPS); do \
@@ -141,7 +143,7 @@ ci-flow-release:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
-ci-proof: fast-proof lp-proof gates-proof gates-proof-bad
+ci-proof: fast-proof lp-proof gates-proof gates-proof-bad resync-proof resync-proof-bad
 
 clean:
 	rm -rf $(WORK)
@@ -155,3 +157,5 @@ include eco/eco.mk
 include fast/fast.mk
 include fast_lp/fast_lp.mk
 include fast_gates/fast_gates.mk
+include resync/resync.mk
+include fast_resync/fast_resync.mk

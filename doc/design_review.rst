@@ -556,12 +556,14 @@ enable. The plan carried the fixes of S-1 to S-5 before the work began.
        pending row kept only until release 2.2 is released leaves every later
        run failing.
      - medium
-     - Release 2.1's miss stays in the pending list with its figure as the
-       miss of a withdrawn release. ``make signoff`` reports it and goes on
-       to the other releases. Running the check as an expected failure on
-       release 2.1 was not taken, because it would turn a standing miss into
-       a passing item.
-     - the pending list and the clean ``make signoff`` run of release 2.2
+     - Release 2.1's miss stays listed with its figure as the miss of a
+       withdrawn release. ``make signoff`` reports it and goes on to the
+       other releases. Running the check as an expected failure on release
+       2.1 was not taken, because it would turn a standing miss into a
+       passing item. The list is ``fast_lp/listed_misses``, since the locked
+       pending list admits no rows of the project's own checks.
+     - ``fast_lp/listed_misses`` and the clean ``make signoff`` run of
+       release 2.2
    * - S-3
      - Release 2.1's worst difference path (group 1's ``operand_segment`` to
        engine 5's ``difference``, +17.3 ps at SS) starts and ends on one gated
@@ -672,3 +674,80 @@ U-5.
      - The record of release 2.2's layout runs is written with the figures
        that the tree step printed in each attempt.
      - run gates-signoff-1
+
+Held headers
+============
+
+The plan of releases 1.2 and 2.3, in which each input port holds a header
+until the synchroniser asks for it and the numbers are read against the
+current stream's (specification, section Picture synchroniser with held
+headers), was reviewed once after its RTL was first written, against the
+requirements, the plan, the interface document and the integration notes.
+Each case was worked through the RTL, and H-1 was also simulated.
+
+.. list-table:: Held header findings
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H-1
+     - A source that is reset with the block by the same ``rst_n`` and jumps
+       to its next header at the edge that samples ``rst_n`` low is taken at
+       the next edge, since ready falls one cycle later, and the slice's
+       reset then drops the header. After the reset the current stream sends
+       picture 4's rows and header 5 while the others restart at header 2,
+       and picture 6 starts against the reference and states of picture 2.
+     - high
+     - The interface gives the AXI4-Stream rule: a source that is reset with
+       the block holds valid low while ``rst_n`` is low. The bench's sources
+       and the formal harness's sources follow it.
+     - the interface document, section Transfers, and ``make resync-proof``
+   * - H-2
+     - Release 1.1's reset run has a current header two ahead of the
+       others' for one picture. Release 1.1 drops all three headers, but
+       the new rule keeps the current header, because the case cannot be
+       told from a legal restart (a + 1, a - 1, a - 1), and the streams stay
+       two pictures apart.
+     - medium
+     - The case is outside the interface (numbers that do not rise by one).
+       The integration notes give the change, and release 1.2's reset run
+       replaces the case with the legal restart.
+     - release 1.2's reset run
+   * - H-3
+     - Release 1.1's bench fails every run on the new ports: it asks for
+       every ready to be high 3 cycles after reset, and the reference and
+       state ports hold their first header with ready low. The architecture
+       locks that bench for the grade and keeps every port's timing.
+     - medium
+     - Releases 1.2 and 2.3 run release 1.2's bench, which asks for ready
+       after reset only where a word other than a header is offered and
+       fails a ready raised without a word offered the cycle before.
+       Releases 1.1 and 2.0 to 2.2 keep their bench. Release 2.3 departs from
+       the grade's rule on port timing, because no port that takes a header
+       before the block asks for it can keep it through a reset.
+     - release 1.2's bench on releases 1.2 and 2.3
+   * - H-4
+     - ``header_taken`` ran from the port through one gate to the
+       synchroniser's take registers, a new port path at 833 ps, and the
+       specification said that only ready used the port.
+     - low
+     - ``header_taken`` is registered in the slice, and the take register
+       clears one cycle later, which is harmless because the word after a
+       header is never a header.
+     - sign-off timing of releases 1.2 and 2.3
+   * - H-5
+     - The interface said in one place that the reference and state ports
+       wait for the current header to be taken and in another for it to
+       leave the current slice, said that headers always leave the slices at
+       once, gave no latency for a held header after reset, and claimed
+       correct results after a reset whatever the configuration.
+     - low
+     - Both places say "left the current slice", a header leaves once it
+       reaches the output register unless a configuration word ahead of it
+       waits, the latencies (edges 6 and 11) are given, and the results hold
+       with the configuration set since the reset.
+     - the interface document, section Search and resynchronisation

@@ -303,7 +303,9 @@ runs as follows.
 
 The ports drop words until a header and then compare the picture numbers of
 the three headers, so the sources need not stop at the same place. The
-picture that was in flight at the reset produces no results.
+picture that was in flight at the reset produces no results. A source that
+restarts with the reset must go back no further than the picture whose header
+it last transferred.
 
 
 Picture numbering
@@ -315,10 +317,12 @@ streams of one picture carry the same number, that of the picture being
 processed, although the reference and state streams hold data of the picture
 before it. The block compares the numbers only after reset. At any other time
 it takes the headers in order, so a source that skips or repeats a picture
-puts the block out of step until the next reset. From release 1.1, streams
-that are two pictures apart at a reset resynchronise within four compares, as
-the interface document, section Search and resynchronisation, gives. In
-release 1.0 they never resynchronise.
+puts the block out of step until the next reset. From releases 1.2 and 2.3
+the streams start on the same picture after any number of resets, with
+sources that go on or restart as section Reset allows (the interface
+document, section Search and resynchronisation). Releases 1.1 and 2.0 to 2.2
+need the limits given in that document's last section, and in release 1.0
+streams two pictures apart never resynchronise.
 
 
 State return path
@@ -677,6 +681,43 @@ within 6.0 ps of flat timing without derates, and the abstract's 307 pins and
 keep-out. The chip's test program must take release 2.2's chains from its netlist,
 since they are stitched again on the new placement.
 
+Releases 1.2 and 2.3, held headers
+==================================
+
+Releases 1.2 and 2.3 are releases 1.1 and 2.2 with a picture synchroniser
+that brings the three streams to the same picture after any number of resets
+(specification, section Picture synchroniser with held headers). Release 1.2
+is laid out again with release 1.0's flow at 941 ps, and release 2.3 with
+release 2.2's at 833 ps, each in the outline and with the pins and pin order
+of the release that it replaces (``signoff/baffin_jnd_resync.toml`` and
+``signoff/baffin_jnd_fast_resync.toml``). Release 1.2's targets carry the
+prefix ``resync-`` and release 2.3's ``grade-resync-`` (``make resync-final``,
+``make grade-resync-eco``, and ``-signoff``, ``-views`` as for the other
+releases).
+
+For the chip the pins stay, and three things change at the input ports.
+
+* Each input port takes at most one word in every two cycles, against two in
+  three before. The sources have ample margin, since the reference stream, the
+  busiest, needs at most 117 words in the 512 cycles of a block.
+* A source must raise valid without waiting for ready and must keep the word
+  until it is taken, as AXI4-Stream sources do. A header is held at the port,
+  with ready low, until the block needs it.
+* A source that is reset with the block must hold valid low while
+  ``rst_n`` is low, and must restart at the picture whose header it last
+  transferred, or at the next one. There is no longer any limit on resets
+  before the first picture after a reset starts.
+
+One behaviour that is outside the interface also changes. A current header
+whose number is two ahead of the reference and state numbers at a compare is
+now read as the current stream two pictures ahead, which a restart can give,
+and is kept. Releases 1.1 and 2.2 drop all three headers at the first such
+compare. A source that sends one wrong picture number (not handled by either)
+therefore leaves the streams two pictures apart until the next reset in
+releases 1.2 and 2.3.
+
+The views are new and must replace those of releases 1.1 and 2.2.
+
 Open items
 ==========
 
@@ -691,10 +732,13 @@ Open items
   section Timing views or times the block's interfaces flat.
 * A change of ``scan_en`` within a 941 ps cycle is not timed (section Scan
   test).
-* A second reset before the picture after a reset has started can leave the
-  streams four pictures apart (the interface document, section Not handled).
-  The chip must let the first picture after a reset start before it resets
-  the block again, or restart every source at the same picture.
+* In releases 1.1 and 2.0 to 2.2 a second reset before the picture after a
+  reset has started, or a source that restarts while another port holds a
+  later header, can leave the streams four pictures apart (the interface
+  document, section Releases 1.1 and 2.0 to 2.2). With those releases the
+  chip must wait for the first result after a reset before it resets the
+  block again, and restart every source at the same picture. Releases 1.2
+  and 2.3 remove both limits.
 
 
 RTL freeze

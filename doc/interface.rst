@@ -9,6 +9,9 @@ block. The state stream comes from the memory fabric across the die, and the
 results go back to that fabric, which returns their filter states as the next
 picture's state stream.
 
+The ports behave as below in releases 1.2 and 2.3. Releases 1.1 and 2.0 to
+2.2 take words and headers differently, as the last section describes.
+
 
 Ports
 =====
@@ -190,17 +193,25 @@ buffer), and every output is driven from a register, so no output depends on
 an input in the same cycle. In particular ``cur_ready``, ``ref_ready`` and
 ``state_ready`` do not depend on the valid of the same cycle.
 
-Each input slice samples its port into an entry register on the free-running
-clock and moves the word on to its output register. Its ready is registered
-and falls whenever both registers will be full, so a port takes at most two
-words in every three cycles, even while the logic behind it takes a word in
-every cycle. That is the sustained rate of each input port. The result port
-is the same slice and offers at most two results in three cycles.
+Each input port looks at a word before it takes it. Its ready rises only in
+the cycle after one in which its valid was high and its ready low, and only
+when the word offered then is not a header, or is a header that the block has
+asked for (section Search and resynchronisation). Ready stays high for one
+cycle at a time, so a port takes at most one word in every two cycles, even
+while the logic behind it takes a word in every cycle. That is the sustained
+rate of each input port. Ready also stays low while both registers of the
+slice will be full. The slice samples its port into an entry register on the
+free-running clock and moves the word on to its output register.
 
-The block places no rule on the valid of an input. A source can raise or drop
-valid and change its data in any cycle, and only transfers count. Once
-``res_valid`` is high, ``res_valid``, ``res_data`` and ``res_last`` hold their
-values until the result is taken, unless the block is reset.
+A source must raise valid without waiting for ready, and must keep valid and
+the word unchanged until the word is taken. Before valid rises the data is
+ignored. A source that is reset with the block must hold valid low from the
+edge at which it samples ``rst_n`` low until it samples ``rst_n`` high, as
+AXI4-Stream sources do, so that the block takes no word that the source gives
+up. The result port is a slice without the look, and offers at most two
+results in three cycles. Once ``res_valid`` is high, ``res_valid``,
+``res_data`` and ``res_last`` hold their values until the result is taken,
+unless the block is reset.
 
 
 Stream formats
@@ -234,7 +245,7 @@ Words with ``cur_first`` = 0 are of the kind that ``cur_type`` gives.
    * - 2'b00
      - pixel row of the current block
    * - 2'b01
-     - reserved, accepted and dropped
+     - reserved, accepted and dropped anywhere in the stream
    * - 2'b10
      - configuration packet, first word
    * - 2'b11
@@ -315,7 +326,7 @@ Words per picture
      - words
      - 240 x 135 blocks
    * - current
-     - 1 + 8WH, and any configuration packets
+     - 1 + 8WH, and any configuration packets and reserved words
      - 259,201
    * - reference
      - 1 + W x (sum over by of the strip rows)
@@ -383,8 +394,11 @@ word is accepted only when no block is in flight, which means that the current
 buffer is empty and every started block has put its result in the result
 queue.
 
-Packets belong between pictures, before a picture's header. A range, eye term
-or table changed inside a picture applies to the blocks after the packet.
+Packets belong between pictures, before a picture's header. A packet inside a
+picture must go between two blocks, and a range, eye term or table that it
+changes applies to the blocks after it. A packet between two rows of one block
+waits for the current buffer to empty, which the missing rows prevent, so the
+block stops until it is reset.
 
 
 Arithmetic
@@ -493,20 +507,21 @@ result queue. The outcome in each case follows.
    * - result queue full
      - No block starts. A slot is reserved when a block starts, so a block
        starts only while queued results plus blocks in flight are fewer than
-       four. No result is lost.
+       four. No result is lost. Up to six results wait while ``res_ready`` is
+       low, four in the queue and two in the result port's slice.
    * - reference and state streams at a picture end
      - The window writer and the state port stop after the last word of a
        picture. Each takes the next picture's header only after the current
-       stream has taken the header of that picture, so a configuration packet
-       between the pictures is applied first.
+       header of that picture has left the current slice, so a configuration
+       packet between the pictures is applied first.
    * - headers on the three streams
-     - Outside resynchronisation each port takes its header in stream order
-       when the previous picture's words are all taken, the reference and
-       state ports after the current port. The current port takes the next
-       picture's header only after the reference and state ports have taken
-       the header of its present picture, so the current stream is never more
-       than one picture ahead of the others. The picture numbers are not
-       compared.
+     - Outside resynchronisation each port holds a header at the port until
+       the block asks for it. The reference and state ports take the header
+       of a picture once the current header of that picture has left the
+       current slice, and the current port takes the next picture's header
+       once the reference and state headers of its present picture have left
+       their slices. The current stream is therefore never more than one
+       picture ahead of the others. The picture numbers are not compared.
    * - block start
      - A block starts when its eight current rows are loaded, all its strips
        are written, the state rows min(by+2, H-1) and below of this picture
@@ -556,51 +571,65 @@ block's control state.
    * - minimum ``rst_n`` low width
      - 5
    * - ``rst_n`` sampled high to ``cur_ready``, ``ref_ready`` and
-       ``state_ready`` high
+       ``state_ready`` high, for a port offered a word other than a header
      - 3
 
 The release count is measured from the RTL. If the rising edge 0 samples
-``rst_n`` high, the ready outputs are high after edge 3, and the first
-transfer can happen at edge 4. Every ready output falls one cycle after
+``rst_n`` high, a port that has been offered a word other than a header since
+before edge 0 has its ready high after edge 3, and the first transfer can
+happen at edge 4. A port offered a header holds it, with its ready low, as
+the next section describes. Every ready output falls one cycle after
 ``rst_n`` is sampled low, when the first stage of the reset tree reaches the
 port slices, and stays low until the count above has passed. Words taken
 before it falls are discarded with the rest of the picture in flight, which
 produces no further results. A transfer offered in the first cycle after reset
 waits until the ready rises.
 
-A stream stops at a picture end behind its slice, so the slice can have taken
-up to two words past the end, the next picture's header included. A reset
-drops them too. Once the header of a picture is dropped, its port searches on
-to the following header, and the resynchronisation below then skips that
-picture on every stream.
+A header is taken only when the block asks for it, and the block asks only
+for the header that it needs next. A reset therefore finds every header that
+the block has not acted on still at its port, and drops only words that the
+block had taken.
 
 Search and resynchronisation
 ----------------------------
 
-After reset each input port accepts and drops every word until a header. The
-current port still decodes configuration packets while it searches, but a
-next-word code with no open packet is dropped, so the tail of a packet cut by
-reset is discarded. A port that has a header holds it with its ready low.
+After reset each input port takes and drops every word until a header is
+offered, and holds that header at the port with its ready low. A port takes
+no word past a header that it holds, and at most one word past a configuration
+word that waits. The current port still decodes configuration packets while
+it searches, but a next-word code with no open packet is dropped, so the tail
+of a packet cut by reset is discarded.
 
-When all three ports hold a header, their picture numbers are compared.
+When all three ports hold a header, and every header dropped before has left
+its slice, the picture numbers are compared. Each number is read against the
+current stream's number c, as the same picture (c), one picture ahead (c + 1,
+modulo 4), or one or two pictures behind (c - 1 or c - 2, modulo 4).
 
-* If all three numbers are equal, the ports take their headers and the
-  picture starts.
-* Otherwise a stream whose number is one less (modulo 4) than that of another
-  stream is behind. Its port drops its header and searches again.
-* If no stream is behind, the numbers are two apart. At the first such compare
-  after a reset, or after a compare that found a stream behind, all three
-  ports drop their headers and search again.
-* At a second two-apart compare in a row, the current port keeps its header.
-  The reference and state ports whose number differs from the current number
-  drop theirs and search again.
+* If all three numbers are equal, the picture starts. The current port takes
+  its header, and the reference and state ports take theirs once it has left
+  the current slice.
+* If the reference or the state number is one ahead, the current port and
+  every port whose number is not one ahead drop their headers.
+* Otherwise every port whose number differs from the current number drops its
+  header.
 
-A single header whose number is two off is met by the first two-apart rule,
-and the streams start at the next picture. An offset of two pictures that
-lasts is met by the second rule. The reference and state streams then move
-towards the current stream until the behind rule or equal numbers settle
-them. Each stream starts at the picture whose number matches, which for a
-lasting offset lies up to three pictures further on in that stream.
+A port that drops its header takes it, drops the words of that picture and
+holds the next header, and the numbers are compared again once all three
+ports hold one. The reading is exact because the streams never lie further
+apart. In normal operation the current stream is at most one header ahead of
+the others (section Ordering and contention), no header is lost in a reset,
+and a restarted source goes back at most to the header of the picture it was
+in (section Restart of a source). The stream whose picture is newest is kept,
+and the others move up to it, so after any number of resets the three streams
+start on the same picture. That picture, and every picture after it, gives
+every result with the configuration that the current stream has set since the
+reset (section Configuration after reset).
+
+A header leaves its slice as soon as it reaches the slice's output register,
+unless a configuration word ahead of it waits. With equal numbers offered on
+all three ports from the first cycle after reset, the current header is taken
+at edge 6 and the reference and state headers at edge 11, counted as in the
+reset timing above.
 
 The examples below give the numbers at each compare and the headers that each
 port drops before the picture starts, for sources that send whole pictures in
@@ -608,7 +637,7 @@ order, so that each stream's number rises by one from one header to the next.
 
 .. list-table:: Examples (current, reference, state)
    :header-rows: 1
-   :widths: 26 40 16 18
+   :widths: 28 38 16 18
 
    * - case
      - numbers at each compare
@@ -622,6 +651,10 @@ order, so that each stream's number rises by one from one header to the next.
      - 1, 2, 2 then 2, 2, 2
      - 1, 0, 0
      - second compare
+   * - current behind, modulo 4
+     - 3, 0, 0 then 0, 0, 0
+     - 1, 0, 0
+     - second compare
    * - reference behind
      - 2, 1, 2 then 2, 2, 2
      - 0, 1, 0
@@ -630,50 +663,23 @@ order, so that each stream's number rises by one from one header to the next.
      - 2, 2, 1 then 2, 2, 2
      - 0, 0, 1
      - second compare
-   * - current behind, modulo 4
-     - 3, 0, 0 then 0, 0, 0
-     - 1, 0, 0
-     - second compare
-   * - current two off for one picture
-     - 2, 0, 0 then 1, 1, 1
-     - 1, 1, 1
-     - second compare
-   * - reference two off for one picture
-     - 0, 2, 0 then 1, 1, 1
-     - 1, 1, 1
-     - second compare
-   * - state two off for one picture
-     - 0, 0, 2 then 1, 1, 1
-     - 1, 1, 1
-     - second compare
-   * - current two apart, lasting
-     - 2, 0, 0 then 3, 1, 1 then 3, 2, 2 then 3, 3, 3
-     - 1, 3, 3
-     - fourth compare
-   * - reference two apart, lasting
-     - 0, 2, 0 then 1, 3, 1 then 1, 0, 1 then 1, 1, 1
-     - 1, 3, 1
-     - fourth compare
-   * - state two apart, lasting
-     - 0, 0, 2 then 1, 1, 3 then 1, 1, 0 then 1, 1, 1
-     - 1, 1, 3
-     - fourth compare
-   * - reference and state two apart, lasting
-     - 0, 2, 2 then 1, 3, 3 then 1, 0, 0 then 1, 1, 1
-     - 1, 3, 3
-     - fourth compare
-   * - three distinct numbers
-     - 1, 2, 3 then 2, 3, 3 then 3, 3, 3
-     - 2, 1, 0
+   * - reference and state two behind
+     - 2, 0, 0 then 2, 1, 1 then 2, 2, 2
+     - 0, 2, 2
      - third compare
-   * - three distinct numbers
-     - 0, 1, 3 then 1, 1, 0 then 1, 1, 1
+   * - reference one and state two behind
+     - 3, 2, 1 then 3, 3, 2 then 3, 3, 3
+     - 0, 1, 2
+     - third compare
+   * - reference ahead, state behind
+     - 1, 2, 0 then 2, 2, 1 then 2, 2, 2
      - 1, 0, 2
      - third compare
 
-Over every combination of starting numbers of such sources, the current port
-drops at most two headers and the reference and state ports at most three
-before a picture starts, which takes at most four compares.
+Before a picture starts the current port drops at most one header and the
+reference and state ports at most two, which takes at most three compares.
+A reset during the search starts it again from the headers that the ports hold
+then.
 
 Configuration after reset
 -------------------------
@@ -686,13 +692,16 @@ complete packet sent after the reset applies in full.
 Restart of a source
 -------------------
 
-A source that restarts its stream inside a picture, for example the memory
-fabric after a reset of its own, must have the block reset with it. Reset
-returns the state store to word 0 of its first block row, and the state port
-drops every word until the resynchronisation takes a header. A block row that the restart cut short
-therefore needs no further words, and the restarted stream can go straight to
-a header. The streams resume at the picture that the rules above give, and
-that picture gives every result.
+A source that restarts its stream, for example the memory fabric after a
+reset of its own, must have the block reset with it, and must hold valid low
+while ``rst_n`` is low (section Transfers). It must restart at the header of
+the picture whose header it last transferred, or at the header that it was
+about to send. Reset returns the state store to word 0 of its first
+block row, and the state port drops every word until the resynchronisation
+takes a header. A block row that the restart cut short therefore needs no
+further words, and the restarted stream can go straight to either header. The
+streams resume at the picture that the rules above give, and that picture
+gives every result.
 
 
 Not handled
@@ -700,18 +709,14 @@ Not handled
 
 The block does not detect or recover from the cases below.
 
-* A second reset before the picture after a reset has started. Each reset
-  can drop the header that waits in a port's slice, so over two resets one
-  stream can fall two or three pictures out of step with the others. The
-  2-bit picture number cannot tell a stream two pictures ahead from one two
-  pictures behind, nor three ahead from one behind, so the streams can then
-  start four pictures apart, and every result is wrong until the next reset.
-  After one reset from normal operation the streams always start on the same
-  picture.
+* A source that waits for ready before it raises valid, or that withdraws or
+  changes a word that it offers before the word is taken. The first never
+  transfers a word, and the second leaves the results unspecified until the
+  next reset.
 * Picture numbers that do not rise by one from header to header within a
-  stream during the search after reset. The bound on dropped headers above
-  then does not hold, and the search can go on for as long as the numbers
-  keep differing.
+  stream, and a source that restarts further back than the rule above allows.
+  The streams can then start on different pictures, and the search can go on
+  for as long as the numbers keep differing.
 * Header numbers are not checked outside resynchronisation. A source that
   skips or repeats a picture puts the block out of step until the next reset.
 * Geometry changed inside a picture. The remaining results of that picture are
@@ -730,3 +735,53 @@ The block does not detect or recover from the cases below.
   land in the wrong lanes.
 * The contents of the state stream, including the zeros of the first picture
   after reset.
+
+
+Releases 1.1 and 2.0 to 2.2
+===========================
+
+Releases 1.1, 2.0, 2.1 and 2.2 differ from the above only in how the input
+ports take words and headers, and in the resynchronisation rules.
+
+Each input port takes every word that it is offered while its slice has room.
+Its ready is registered and falls whenever both registers of the slice will be
+full, so a port takes at most two words in every three cycles. The block
+places no rule on the valid of an input. A source can raise or drop valid and
+change its data in any cycle, and only transfers count. All three ready
+outputs are high 3 cycles after ``rst_n`` is sampled high, whatever the ports
+are offered.
+
+A header is taken into the port's slice, where it waits with the port's ready
+low. A port takes at most one word past a word that it holds, whether a
+header that waits for the compare or for the other streams, or a
+configuration word that waits. A stream stops at a picture end behind its
+slice, so the slice can have taken up to two words past the end, the next
+picture's header included, and a reset drops them too. Once the header of a
+picture is dropped, its port searches on to the following header.
+
+After reset the ports search as above. When all three hold a header in their
+slices, the picture numbers are compared.
+
+* If all three numbers are equal, the ports take their headers and the
+  picture starts.
+* Otherwise a stream whose number is one less (modulo 4) than that of another
+  stream is behind. Its port drops its header and searches again.
+* If no stream is behind, the numbers are two apart. At the first such compare
+  after a reset, or after a compare that found a stream behind, all three
+  ports drop their headers and search again.
+* At a second two-apart compare in a row, the current port keeps its header.
+  The reference and state ports whose number differs from the current number
+  drop theirs and search again.
+
+After one reset from normal operation, with sources that go on, the streams
+start on the same picture. The rules cannot tell a stream two pictures ahead
+from one two pictures behind, nor three ahead from one behind. A source that
+restarts at the picture it was in, while another port has already taken the
+next picture's header, and a second reset before the picture after a reset has
+started, can leave the streams two or three pictures apart, and they then
+start up to four pictures apart, so that every result is wrong until the next
+reset. The chip must therefore let the picture after a reset start before it
+resets the block again, and must not have a source restart while another
+holds a later header. The start is not visible at the ports, but it has
+always happened once the block offers its first result after the reset
+(``res_valid`` high).

@@ -16,6 +16,30 @@ rebuilds each of them with the stage checksums of the run that signed it off
 (run signoff-11). Power, IR drop and the macros' timing rest on the kit's
 typical-only SRAM views and are estimates.
 
+Releases 1.2 and 2.3
+====================
+
+Releases 1.2 and 2.3 are releases 1.1 and 2.2 with a picture synchroniser
+that keeps the three input streams on the same picture after any number of
+resets in mid-traffic (specification, section Picture synchroniser with held
+headers). Each input port holds a header until the synchroniser asks for it,
+and the numbers are read against the current stream's. The ports take at most
+one word in every two cycles, and a source must keep each word until it is
+taken (integration notes, section Releases 1.2 and 2.3, held headers).
+Release 1.2 is laid out again with release 1.0's flow at 941 ps and release
+2.3 with release 2.2's at 833 ps, each frozen to the outline, pins and pin
+order of the release that it replaces. Their patches are in ``resync/`` and
+``fast_resync/``, and their configurations are
+``signoff/baffin_jnd_resync.toml`` and ``signoff/baffin_jnd_fast_resync.toml``.
+
+Both are verified at RTL and not yet signed off. In the workspace (run
+held-headers-1) the lock, design, bench, coverage and mutant checks of both
+configurations pass, release 1.2's bench passes on its synthesized netlist
+from four starts and release 2.3's from two, ``make resync-proof`` proves
+the pairing, and the four cases of resynchronisation after reset fail on the
+RTL of releases 1.1 and 2.2. Their layouts and sign-off runs have not been
+made.
+
 Release 2.2
 ===========
 
@@ -121,8 +145,11 @@ the chip is in the integration notes, section Release 2.1.
 
 Release 2.1 is withdrawn. It gates the difference, adder-tree and accumulator
 registers of four engines from one clock gate, so it misses the requirement
-that each engine has its own clock gate. The miss stands in the pending list,
-and release 2.2 replaces the release (section Release 2.2).
+that each engine has its own clock gate. The miss is listed with its figure
+in ``fast_lp/listed_misses``, which release 2.1's own checks read, and release
+2.2 replaces the release (section Release 2.2). The locked pending list admits
+no rows of the project's own checks, so the miss is not in
+``signoff/pending``.
 
 Sign-off
 --------

@@ -1620,3 +1620,124 @@ its own extraction (``ECO_SDC``), so that the port budgets' reference register
 is the one that sign-off takes from the routed block, and swaps the driver of
 every net whose slew exceeds 304 ps to the next faster Vt (``ECO_SLEW_LIMIT``),
 which keeps the wiring as it is.
+
+Picture synchroniser with held headers
+======================================
+
+Releases 1.2 and 2.3 are releases 1.1 and 2.2 with a picture synchroniser
+that keeps the three input streams on the same picture after any number of
+resets in mid-traffic. The requirements ask for each reset of the block alone
+to work in mid-traffic. In releases 1.1 and 2.2 the 2-bit picture number
+cannot tell a stream two pictures behind from one two ahead, nor three ahead
+from one behind, and each reset drops a header that a port slice has already
+taken. A source that restarts at the picture it was in, while the other slices
+hold the next picture's header, or a second reset before a picture has
+started, then leaves the streams two or more pictures apart, and they start
+up to four pictures apart. Every result after such a reset pairs a current
+picture with the reference and states of another one.
+
+Both causes are removed. A port takes a header only when the synchroniser
+asks for it, so a reset drops no header that the block has not acted on, and
+the numbers are read against the current stream's number in the one window
+that the streams can occupy. Releases 1.2 and 2.3 keep the function,
+outline, pins and pin order of releases 1.1 and 2.2. The port timing changes
+as the interface document describes. Each input port takes at most one word
+in every two cycles, a source must not wait for ready, and a source that
+restarts goes back at most to the picture whose header it last transferred.
+
+Looking port
+------------
+
+Each input slice (``jnd_stream_slice`` with ``LOOK`` set) raises its ready
+only in the cycle after one in which its port offered a word while ready was
+low, and only when that word is not a header or the synchroniser asks for the
+header. The same look registers the header that the port offers.
+
+.. list-table:: Registers added to each input slice (free clock, reset)
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - register
+     - bits
+     - content
+   * - ``header_offered``
+     - 1
+     - the word that the port offered while ready was low is a header, kept
+       until a word is taken
+   * - ``header_number``
+     - 2
+     - the picture number of that header
+
+The slice also gives ``header_taken``, registered, a header transferred at
+the last edge, and ``header_inside``, a header in one of its two registers.
+The port's valid, first bit and number bits reach only the slice's ready and
+look registers, so no path runs from a port to the synchroniser or to another
+port. The take register therefore clears one cycle after its header is
+transferred, which is harmless because the word after a header is never a
+header.
+
+Synchroniser
+------------
+
+``jnd_picture_sync`` asks a port for its header with a take register of its
+own (``cur_take``, ``ref_take``, ``state_take``), which stays set until the
+header is transferred. A header leaves its slice as soon as it reaches the
+output register, and a stream passes picture words to its consumer from a header that was taken while the
+synchroniser was synchronized (``cur_active``, ``ref_active``,
+``state_active``).
+
+In normal operation the current port is asked for a header when neither of
+the other streams owes a header, and the reference and state ports each owe
+one (``ref_credit``, ``state_credit``) from the cycle in which the current
+header leaves its slice until their own header leaves theirs. A configuration
+packet ahead of the current header is therefore applied before the reference
+and state streams start the picture, as in release 1.1. While the ports
+search, a compare is made when all three ports hold a header, no take register
+is set and no slice holds a header, and it sets the take registers of the
+ports that drop their headers, or the synchronized register when all numbers
+are equal.
+
+Window of the streams
+---------------------
+
+Let a be the picture of the current stream's last header taken in normal
+operation. The reference and state streams have then taken the header of
+picture a or a - 1. At a reset each source goes on to its next header or
+restarts at its last one, so the current stream's next header is a or a + 1,
+and the others' lie between a - 1 and a + 1. Drops during the search only
+move a stream up to the newest picture, and the current stream, whose number
+the others are read against, never goes below a. Every number therefore lies
+one picture ahead of the current number or up to two behind it, which the 2-bit
+difference tells apart, and a reset during the search leaves the window as it
+was. The current port takes the agreed header first, so once it has, a reset
+gives a new window around it.
+
+Verification
+------------
+
+Release 1.2's testbench, which releases 1.2 and 2.3 run, checks at every
+reset that the three streams start on the same picture, from the words that
+each port took. Its resynchronisation run holds the four cases in which a
+source restarts at the picture it was in, or a second reset comes before any
+picture has started, and sixteen more resets over every reference and state
+offset from two behind to one ahead. Each of the four fails on releases 1.1
+and 2.2 with the streams on different pictures, and the sign-off faults
+``release_1_1_picture_sync`` and ``release_2_2_picture_sync`` put the released
+ports and synchroniser back to show it. The bench's own sources keep every
+word until it is taken, and a ready raised without a word offered in the
+cycle before fails the run.
+
+``make resync-proof`` proves the claim by k-induction and PDR on the three
+slices and the synchroniser of release 1.2, once with one reset signal for
+all of them and once behind the reset tree with ``rst_n`` low for at least 5
+cycles. Each word carries its true picture, each source sends a header and
+one to three words, keeps a word until it is taken, can pause, and at any
+reset goes on, restarts at the header that it last transferred, or at the
+next one. The proof asserts that a reference or state header leaves its
+slice only for the picture that the current stream has started, that every
+picture word belongs to its stream's started picture, and that no header
+enters a slice unasked, and it bounds the drops and the cycles to the next
+header. The consumers of the words are free inputs in the proof, so
+deadlocks between the current buffer, window writer and state port are left
+to the bench. ``make resync-proof-bad`` takes headers like other words, and
+the proof fails.

@@ -1,13 +1,14 @@
 #!/bin/sh
-# usage: [PERIOD_NS=0.941] scripts/activity.sh NETLIST DIRECTORY
+# usage: [PERIOD_NS=0.941] [BENCH_FILE=tb/baffin_jnd_tb.sv] scripts/activity.sh NETLIST DIRECTORY
 
 fail() {
   echo "activity: FAIL, $*"
   exit 1
 }
 
-[ $# -eq 2 ] || fail "usage: [PERIOD_NS=0.941] scripts/activity.sh NETLIST DIRECTORY"
+[ $# -eq 2 ] || fail "usage: [PERIOD_NS=0.941] [BENCH_FILE=tb/baffin_jnd_tb.sv] scripts/activity.sh NETLIST DIRECTORY"
 PERIOD_NS=${PERIOD_NS:-0.941}
+BENCH_FILE=${BENCH_FILE:-tb/baffin_jnd_tb.sv}
 echo "$PERIOD_NS" | grep -qxE '[0-9]+(\.[0-9]+)?' || fail "clock period '$PERIOD_NS' is not a number of ns"
 NETLIST=$(realpath "$1") || fail "$1 not found"
 [ -f "$NETLIST" ] || fail "$1 not found"
@@ -65,7 +66,7 @@ missing=$(comm -23 $OUT/used_cells.txt $OUT/modelled_cells.txt)
 [ -z "$missing" ] || fail "no model for $missing"
 
 timeout 1800 verilator --binary --timing --trace -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP --build-jobs 3 -j 3 \
-  --top activity_tb -Mdir $OUT/obj scripts/activity_tb.sv tb/baffin_jnd_tb.sv $OUT/netlist.v \
+  --top activity_tb -Mdir $OUT/obj scripts/activity_tb.sv $BENCH_FILE $OUT/netlist.v \
   $OUT/cells.v $OUT/clock_gates.v $OUT/fakeram_256x64.v $OUT/fakeram7_2048x39.v \
   > $OUT/build.log 2>&1 || fail "verilator stopped, see $OUT/build.log"
 

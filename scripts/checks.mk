@@ -9,6 +9,8 @@ SCAN_CHAINS_COUNT = 16
 # output folder and RTL list, which the scripts read from the environment
 export CHECKS_DIR = build/own_checks
 export DESIGN_FILE = design.json
+BENCH_FILE ?= tb/baffin_jnd_tb.sv
+export BENCH_FILE
 CHECK_ACTIVITY = $(CHECKS_DIR)/activity
 
 .PHONY: reset-sim gated-flops slvt-share scan-shift unit-gates activity power-summary own-checks own-checks-bad \
@@ -38,7 +40,7 @@ scan-shift:
 
 activity: $(CHECK_ACTIVITY)/idle.vcd
 
-$(CHECK_ACTIVITY)/idle.vcd: $(CHECK_NETLIST) tb/baffin_jnd_tb.sv scripts/activity_tb.sv scripts/activity.sh
+$(CHECK_ACTIVITY)/idle.vcd: $(CHECK_NETLIST) $(BENCH_FILE) scripts/activity_tb.sv scripts/activity.sh
 	scripts/activity.sh $(CHECK_NETLIST) $(CHECK_ACTIVITY)
 
 power-summary: activity

@@ -1,0 +1,140 @@
+include = "signoff/baffin_jnd.limits.toml"
+design = "build/resync/src/design.json"
+patience = 2
+
+# release 1.2, release 1.1 with the mended picture synchroniser: laid out again at 941 ps
+[vars]
+results = "build/resync/flow/results/asap7/baffin_jnd/base"
+released = "build/eco/flow/results/asap7/baffin_jnd/eco"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[12]", "res_data[13]", "res_data[14]", "res_data[15]", "res_data[38]", "res_data[39]", "res_data[46]", "res_data[47]", "res_data[62]", "res_data[63]"]
+reason = "the reserved fields of the result word are zero by definition"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[frozen]
+start = "$released/6_final.odb"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 drops in for release 1.1, in the same place in the chip: the same outline and the same pins in the same order on the same edges"
+
+[power]
+workload = "test=workload"
+mode = "func"
+
+# bumps at a 40 um pitch with 16 um pads, VSS offset by 20 um in both directions, none in the
+# monitor keep-out; each bump feeds the M9 straps of its net beneath its pad at three points
+
+[power.sources]
+VDD = [
+  ["M9", 25.080, 15.080], ["M9", 25.080, 21.080], ["M9", 25.080, 27.080], ["M9", 17.080, 15.080],
+  ["M9", 17.080, 21.080], ["M9", 17.080, 27.080], ["M9", 9.080, 15.080], ["M9", 9.080, 21.080],
+  ["M9", 9.080, 27.080], ["M9", 25.080, 55.080], ["M9", 25.080, 61.080], ["M9", 25.080, 67.080],
+  ["M9", 17.080, 55.080], ["M9", 17.080, 61.080], ["M9", 17.080, 67.080], ["M9", 9.080, 55.080],
+  ["M9", 9.080, 61.080], ["M9", 9.080, 67.080], ["M9", 25.080, 95.080], ["M9", 25.080, 101.080],
+  ["M9", 25.080, 107.080], ["M9", 17.080, 95.080], ["M9", 17.080, 101.080], ["M9", 17.080, 107.080],
+  ["M9", 9.080, 95.080], ["M9", 9.080, 101.080], ["M9", 9.080, 107.080], ["M9", 25.080, 135.080],
+  ["M9", 25.080, 141.080], ["M9", 25.080, 147.080], ["M9", 17.080, 135.080], ["M9", 17.080, 141.080],
+  ["M9", 17.080, 147.080], ["M9", 9.080, 135.080], ["M9", 9.080, 141.080], ["M9", 9.080, 147.080],
+  ["M9", 25.080, 175.080], ["M9", 25.080, 181.080], ["M9", 25.080, 187.080], ["M9", 17.080, 175.080],
+  ["M9", 17.080, 181.080], ["M9", 17.080, 187.080], ["M9", 9.080, 175.080], ["M9", 9.080, 181.080],
+  ["M9", 9.080, 187.080], ["M9", 65.080, 15.080], ["M9", 65.080, 21.080], ["M9", 65.080, 27.080],
+  ["M9", 57.080, 15.080], ["M9", 57.080, 21.080], ["M9", 57.080, 27.080], ["M9", 49.080, 15.080],
+  ["M9", 49.080, 21.080], ["M9", 49.080, 27.080], ["M9", 65.080, 55.080], ["M9", 65.080, 61.080],
+  ["M9", 65.080, 67.080], ["M9", 57.080, 55.080], ["M9", 57.080, 61.080], ["M9", 57.080, 67.080],
+  ["M9", 49.080, 55.080], ["M9", 49.080, 61.080], ["M9", 49.080, 67.080], ["M9", 65.080, 95.080],
+  ["M9", 65.080, 101.080], ["M9", 65.080, 107.080], ["M9", 57.080, 95.080], ["M9", 57.080, 101.080],
+  ["M9", 57.080, 107.080], ["M9", 49.080, 95.080], ["M9", 49.080, 101.080], ["M9", 49.080, 107.080],
+  ["M9", 65.080, 135.080], ["M9", 65.080, 141.080], ["M9", 65.080, 147.080], ["M9", 57.080, 135.080],
+  ["M9", 57.080, 141.080], ["M9", 57.080, 147.080], ["M9", 49.080, 135.080], ["M9", 49.080, 141.080],
+  ["M9", 49.080, 147.080], ["M9", 65.080, 175.080], ["M9", 65.080, 181.080], ["M9", 65.080, 187.080],
+  ["M9", 57.080, 175.080], ["M9", 57.080, 181.080], ["M9", 57.080, 187.080], ["M9", 49.080, 175.080],
+  ["M9", 49.080, 181.080], ["M9", 49.080, 187.080], ["M9", 105.080, 15.080], ["M9", 105.080, 21.080],
+  ["M9", 105.080, 27.080], ["M9", 97.080, 15.080], ["M9", 97.080, 21.080], ["M9", 97.080, 27.080],
+  ["M9", 89.080, 15.080], ["M9", 89.080, 21.080], ["M9", 89.080, 27.080], ["M9", 105.080, 55.080],
+  ["M9", 105.080, 61.080], ["M9", 105.080, 67.080], ["M9", 97.080, 55.080], ["M9", 97.080, 61.080],
+  ["M9", 97.080, 67.080], ["M9", 89.080, 55.080], ["M9", 89.080, 61.080], ["M9", 89.080, 67.080],
+  ["M9", 105.080, 95.080], ["M9", 105.080, 101.080], ["M9", 105.080, 107.080], ["M9", 97.080, 95.080],
+  ["M9", 97.080, 101.080], ["M9", 97.080, 107.080], ["M9", 89.080, 95.080], ["M9", 89.080, 101.080],
+  ["M9", 89.080, 107.080], ["M9", 105.080, 135.080], ["M9", 105.080, 141.080], ["M9", 105.080, 147.080],
+  ["M9", 97.080, 135.080], ["M9", 97.080, 141.080], ["M9", 97.080, 147.080], ["M9", 89.080, 135.080],
+  ["M9", 89.080, 141.080], ["M9", 89.080, 147.080], ["M9", 105.080, 175.080], ["M9", 105.080, 181.080],
+  ["M9", 105.080, 187.080], ["M9", 97.080, 175.080], ["M9", 97.080, 181.080], ["M9", 97.080, 187.080],
+  ["M9", 89.080, 175.080], ["M9", 89.080, 181.080], ["M9", 89.080, 187.080], ["M9", 137.080, 15.080],
+  ["M9", 137.080, 21.080], ["M9", 137.080, 27.080], ["M9", 129.080, 15.080], ["M9", 129.080, 21.080],
+  ["M9", 129.080, 27.080], ["M9", 137.080, 55.080], ["M9", 137.080, 61.080], ["M9", 137.080, 67.080],
+  ["M9", 129.080, 55.080], ["M9", 129.080, 61.080], ["M9", 129.080, 67.080], ["M9", 137.080, 95.080],
+  ["M9", 137.080, 101.080], ["M9", 137.080, 107.080], ["M9", 129.080, 95.080], ["M9", 129.080, 101.080],
+  ["M9", 129.080, 107.080], ["M9", 137.080, 135.080], ["M9", 137.080, 141.080], ["M9", 137.080, 147.080],
+  ["M9", 129.080, 135.080], ["M9", 129.080, 141.080], ["M9", 129.080, 147.080], ["M9", 137.080, 175.080],
+  ["M9", 137.080, 181.080], ["M9", 129.080, 175.080], ["M9", 129.080, 181.080],
+]
+VSS = [
+  ["M9", 45.080, 35.080], ["M9", 45.080, 41.080], ["M9", 45.080, 47.080], ["M9", 37.080, 35.080],
+  ["M9", 37.080, 41.080], ["M9", 37.080, 47.080], ["M9", 29.080, 35.080], ["M9", 29.080, 41.080],
+  ["M9", 29.080, 47.080], ["M9", 45.080, 75.080], ["M9", 45.080, 81.080], ["M9", 45.080, 87.080],
+  ["M9", 37.080, 75.080], ["M9", 37.080, 81.080], ["M9", 37.080, 87.080], ["M9", 29.080, 75.080],
+  ["M9", 29.080, 81.080], ["M9", 29.080, 87.080], ["M9", 45.080, 115.080], ["M9", 45.080, 121.080],
+  ["M9", 45.080, 127.080], ["M9", 37.080, 115.080], ["M9", 37.080, 121.080], ["M9", 37.080, 127.080],
+  ["M9", 29.080, 115.080], ["M9", 29.080, 121.080], ["M9", 29.080, 127.080], ["M9", 45.080, 155.080],
+  ["M9", 45.080, 161.080], ["M9", 45.080, 167.080], ["M9", 37.080, 155.080], ["M9", 37.080, 161.080],
+  ["M9", 37.080, 167.080], ["M9", 29.080, 155.080], ["M9", 29.080, 161.080], ["M9", 29.080, 167.080],
+  ["M9", 45.080, 195.080], ["M9", 45.080, 201.080], ["M9", 37.080, 195.080], ["M9", 37.080, 201.080],
+  ["M9", 29.080, 195.080], ["M9", 29.080, 201.080], ["M9", 85.080, 35.080], ["M9", 85.080, 41.080],
+  ["M9", 85.080, 47.080], ["M9", 77.080, 35.080], ["M9", 77.080, 41.080], ["M9", 77.080, 47.080],
+  ["M9", 69.080, 35.080], ["M9", 69.080, 41.080], ["M9", 69.080, 47.080], ["M9", 85.080, 75.080],
+  ["M9", 85.080, 81.080], ["M9", 85.080, 87.080], ["M9", 77.080, 75.080], ["M9", 77.080, 81.080],
+  ["M9", 77.080, 87.080], ["M9", 69.080, 75.080], ["M9", 69.080, 81.080], ["M9", 69.080, 87.080],
+  ["M9", 85.080, 115.080], ["M9", 85.080, 121.080], ["M9", 85.080, 127.080], ["M9", 77.080, 115.080],
+  ["M9", 77.080, 121.080], ["M9", 77.080, 127.080], ["M9", 69.080, 115.080], ["M9", 69.080, 121.080],
+  ["M9", 69.080, 127.080], ["M9", 85.080, 155.080], ["M9", 85.080, 161.080], ["M9", 85.080, 167.080],
+  ["M9", 77.080, 155.080], ["M9", 77.080, 161.080], ["M9", 77.080, 167.080], ["M9", 69.080, 155.080],
+  ["M9", 69.080, 161.080], ["M9", 69.080, 167.080], ["M9", 85.080, 195.080], ["M9", 85.080, 201.080],
+  ["M9", 77.080, 195.080], ["M9", 77.080, 201.080], ["M9", 69.080, 195.080], ["M9", 69.080, 201.080],
+  ["M9", 125.080, 35.080], ["M9", 125.080, 41.080], ["M9", 125.080, 47.080], ["M9", 117.080, 35.080],
+  ["M9", 117.080, 41.080], ["M9", 117.080, 47.080], ["M9", 109.080, 35.080], ["M9", 109.080, 41.080],
+  ["M9", 109.080, 47.080], ["M9", 125.080, 75.080], ["M9", 125.080, 81.080], ["M9", 125.080, 87.080],
+  ["M9", 117.080, 75.080], ["M9", 117.080, 81.080], ["M9", 117.080, 87.080], ["M9", 109.080, 75.080],
+  ["M9", 109.080, 81.080], ["M9", 109.080, 87.080], ["M9", 125.080, 115.080], ["M9", 125.080, 121.080],
+  ["M9", 125.080, 127.080], ["M9", 117.080, 115.080], ["M9", 117.080, 121.080], ["M9", 117.080, 127.080],
+  ["M9", 109.080, 115.080], ["M9", 109.080, 121.080], ["M9", 109.080, 127.080], ["M9", 125.080, 155.080],
+  ["M9", 125.080, 161.080], ["M9", 125.080, 167.080], ["M9", 117.080, 155.080], ["M9", 117.080, 161.080],
+  ["M9", 117.080, 167.080], ["M9", 109.080, 155.080], ["M9", 109.080, 161.080], ["M9", 109.080, 167.080],
+]
+
+# release 1.1's ports and synchroniser, which take a header unasked and lose it in a reset, and read
+# a stream two pictures behind as two ahead
+[[fault]]
+name = "release_1_1_picture_sync"
+build = "patch -R -p1 -s -d build/resync/src < resync/picture_sync.patch"
+fails = "bench"
+
+# a port that takes a header like any other word
+[[fault]]
+name = "header_taken_unasked"
+build = "sed -i 's/seen = in_valid \\& ~in_ready \\& (~in_data\\[WIDTH-1\\] | take_header);/seen = in_valid \\& ~in_ready;/' build/resync/src/rtl/jnd_stream_slice.sv"
+fails = "bench"
