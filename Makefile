@@ -103,10 +103,12 @@ early-ir:
 # CI's groups run side by side, each with its own log under build/ci, and the logs are printed
 # once all have ended. A group that leaves no exit status fails CI. The copies of the sources that
 # the checks of releases 1.1, 1.2 and the grade's releases read are made first, so that no two
-# groups make them.
+# groups make them. The proofs run alone once the other groups have ended, because their covers
+# and induction steps have time limits that a loaded machine can exceed.
 CI_LOGS = $(CURDIR)/build/ci
-CI_GROUPS = ci-release ci-eco ci-resync ci-grade ci-lp ci-gates ci-grade-resync ci-flow-release ci-flow-resync \
-  ci-flow-grade ci-flow-lp ci-flow-gates ci-flow-grade-resync ci-proof
+CI_PARALLEL = ci-release ci-eco ci-resync ci-grade ci-lp ci-gates ci-grade-resync ci-flow-release ci-flow-resync \
+  ci-flow-grade ci-flow-lp ci-flow-gates ci-flow-grade-resync
+CI_GROUPS = $(CI_PARALLEL) ci-proof
 
 ci:
 	$(MAKE) --no-print-directory fast-src
@@ -116,11 +118,13 @@ ci:
 	$(MAKE) --no-print-directory grade-resync-src
 	rm -rf $(CI_LOGS)
 	mkdir -p $(CI_LOGS)
-	for group in $(CI_GROUPS); do \
+	for group in $(CI_PARALLEL); do \
 	  ( $(MAKE) --no-print-directory $$group > $(CI_LOGS)/$$group.log 2>&1; \
 	    echo $$? > $(CI_LOGS)/$$group.status ) & \
 	done; \
 	wait; \
+	$(MAKE) --no-print-directory ci-proof > $(CI_LOGS)/ci-proof.log 2>&1; \
+	echo $$? > $(CI_LOGS)/ci-proof.status; \
 	status=0; \
 	for group in $(CI_GROUPS); do \
 	  echo "==== $$group"; cat $(CI_LOGS)/$$group.log; \

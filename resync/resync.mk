@@ -95,3 +95,26 @@ ci-flow-resync: resync-src
 	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESYNC_RESULTS)/3_place.odb
 
 include resync/proof.mk
+
+# Release 1.2's bench must fail on release 1.1's synthesized and final netlists, and release 2.3's
+# on release 2.2's, with the streams starting on different pictures. The layouts are those that
+# make signoff builds.
+RESYNC_BAD = build/resync_bad
+GRADE_RESYNC_BAD_RESULTS = $(CURDIR)/build/fast_gates/flow/results/asap7/baffin_jnd/fast_eco
+
+.PHONY: resync-bench-bad
+
+resync-bench-bad: resync-src
+	rm -rf $(RESYNC_BAD)
+	mkdir -p $(RESYNC_BAD)
+	ls $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.odb $(GRADE_RESYNC_BAD_RESULTS)/1_2_yosys.v \
+	  $(GRADE_RESYNC_BAD_RESULTS)/6_final.odb > /dev/null
+	! signoff run $(RESYNC_SIGNOFF) --only gatesim -D results=$(ECO_RESULTS) --out $(RESYNC_BAD)/release_1_1 \
+	  > $(RESYNC_BAD)/release_1_1.log 2>&1
+	! signoff run signoff/baffin_jnd_fast_resync.toml --only gatesim -D results=$(GRADE_RESYNC_BAD_RESULTS) \
+	  --out $(RESYNC_BAD)/release_2_2 > $(RESYNC_BAD)/release_2_2.log 2>&1
+	for release in release_1_1 release_2_2; do \
+	  grep -rl 'streams start on different pictures' $(RESYNC_BAD)/$$release > $(RESYNC_BAD)/$$release.runs || exit 1; \
+	  cat $(RESYNC_BAD)/$$release.runs; \
+	done
+	@echo "release 1.2's bench fails on release 1.1's netlists, and release 2.3's on release 2.2's"
