@@ -51,6 +51,8 @@ estimates.
 | 2.0.1 | `v2.0.1` | 0d4eb96 | the grade's Liberty views timed from a cell at `clk` | views-6, release-4 | superseded |
 | 2.1 | `v2.1` | c00049f | power recovery, four engines share an operand stage and a clock gate | lp-signoff-2, signoff-11, release-5 | withdrawn, replaced by 2.2 |
 | 2.2 | none yet | none yet | each engine's own clock gate restored on release 2.1 | gates-signoff-1 (workspace) | signed off in the workspace, not yet released |
+| 1.2 | none | none | release 1.1 with held headers: the streams start on the same picture after any resets | held-headers-1 (RTL and synthesized netlist) | verified at RTL, not laid out or signed off |
+| 2.3 | none | none | release 2.2 with held headers | held-headers-1 (RTL and synthesized netlist) | verified at RTL, not laid out or signed off |
 
 Baffin-JND releases gives each release's figures, build and history in a section of its own,
 and the integration notes say what changes for the chip.
@@ -70,8 +72,15 @@ and the integration notes say what changes for the chip.
 - Earlier records gave release 2.1's port registers' offset as 39.7 of 41.7 ps; that is sign-off's
   largest offset over both modes, from shift mode (bound 250 ps). Its functional offset is 23.9 ps
   (run gates-signoff-1).
-- In release 1.1, a second reset before the first picture after a reset has started can leave the
-  streams four pictures apart, and this is not fixed (Baffin-JND releases, section Release 1.1).
+- In releases 1.1 and 2.0 to 2.2, a second reset before the first picture after a reset has
+  started, or a source that restarts at the picture it was in while another port has taken the
+  next header, can leave the streams four pictures apart (the interface document, last section).
+  Releases 1.2 and 2.3 mend it and pass their function checks and proof (run held-headers-1), but
+  their layouts and sign-off runs are still to be made, so the mend is in no signed-off release.
+- Releases 1.2 and 2.3 change the input ports: one word in every two cycles, and a source must
+  keep each word until it is taken and hold valid low while it is reset with the block. Release
+  2.3 therefore departs from the grade's rule that no port changes in any cycle (design review,
+  H-3).
 - In release 1.1, the router's repair passes moved the wiring of 172 nets that the patch did not
   touch, 61 of them clock nets (Baffin-JND releases, section Release 1.1).
 - Hold at FF is +3.5 ps in release 1.1 on a scan hop between two leaves of the tree, and a chip
@@ -111,7 +120,8 @@ Release 1.0's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `fi
 `own-checks`, and release 1.1's carry the prefix `eco-`. The grade's targets carry the prefix
 `fast-` (`fast-eco`, `fast-signoff`, `fast-own-checks`, `fast-views`, `fast-proof`), and release
 2.1 and release 2.2 run the same recipes with their own sources under the prefixes `lp-` and
-`gates-`. After a change that moves the main figures, run `signoff run signoff/NAME.toml
+`gates-`. Release 1.2's targets carry the prefix `resync-` (`resync-final`,
+`resync-signoff`, `resync-proof`), and release 2.3 runs the grade's recipes under `grade-resync-`. After a change that moves the main figures, run `signoff run signoff/NAME.toml
 --record` for that release and commit `runs/signoff.csv`. Every result goes to `build/`.
 
 ## Contents
@@ -125,10 +135,12 @@ Release 1.0's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `fi
 | `constraints/` | functional and shift-mode constraints |
 | `flow/` | flow settings and hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `eco/` | release 1.1: patches to the frozen sources, the ECO's scripts and make stages |
 | `fast/` | the 1.2 GHz grade: patches, constraints, flow settings and hooks, timing ECO, checks, proofs |
 | `fast_lp/` | release 2.1: patches on the grade's sources, flow settings, tree hook, make targets, proofs |
 | `fast_gates/` | release 2.2: engine gate patch, flow settings, tree hook, make targets, proof |
+| `resync/` | release 1.2: synchroniser, bench and model patches on release 1.1, flow settings, make targets, proof |
+| `fast_resync/` | release 2.3: synchroniser patch on release 2.2, flow settings, make targets |
 | `doc/` | specification, interface, design review, integration notes, releases |
 | `runs/` | run table, run records and layout pictures |
