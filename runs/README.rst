@@ -351,6 +351,24 @@ the core utilization beside it.
      - none
      - none
      - 6,559
+   * - `held-headers-1 <held-headers-1.rst>`_ (releases 1.2 and 2.3 at RTL)
+     - function checks, bench on the synthesized netlists, proof and flow through placement of
+       releases 1.2 and 2.3; the four resynchronisation cases fail on releases 1.1 and 2.2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+   * - `signoff-12 <signoff-12.rst>`_ (clean ``make signoff`` of 1a73e6a, moved to 648ec4b)
+     - stopped before release 2.2's detailed route; release 1.0 SIGNOFF PASS (28) and own checks
+       pass, releases 1.0 and 2.0 with their recorded checksums, release 2.1's through global route
+     - +72.6 (1.0)
+     - 0
+     - +3.0 (1.0, FF)
+     - none
+     - none
+     - 7,091 (1.0)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1

@@ -62,9 +62,10 @@ and the integration notes say what changes for the chip.
 - Release 2.1 gates the difference, adder-tree and accumulator registers of four engines from one
   clock gate, so it misses the requirement that each engine has its own clock gate; it is
   withdrawn, and release 2.2 replaces it (Baffin-JND releases, section Release 2.1).
-- Release 2.2 is signed off only in the workspace (run gates-signoff-1). The clean `make signoff`
-  of all five releases, which also rebuilds releases 1.0 to 2.1 against their checksums with the
-  changed timing ECO scripts, the `--release` run and the tag `v2.2` are still to be made.
+- Release 2.2 is signed off only in the workspace (run gates-signoff-1). Its clean `make signoff`
+  (run signoff-12) stopped before release 2.2's detailed route, after release 1.0's sign-off had
+  passed again and releases 1.0, 2.0 and 2.1 had given their recorded checksums, so the clean run,
+  the `--release` run and the tag `v2.2` are still to be made.
 - Release 2.2 keeps +8.9 ps of setup at SS. Its macro clock-gate leads at the tree step (22.9 to
   53.8 ps) did not converge to the aim of 58 ps, and after the tree's repair engine 6's skew read
   +11.8 ps with placement parasitics (routed: +0.2 to +6.5 ps) (Baffin-JND releases, section
