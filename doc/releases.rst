@@ -125,10 +125,10 @@ Open items
 
 - The clean ``make signoff`` (run signoff-12) stopped before release 2.2's
   detailed route, when the machine ran out of memory with layouts beside it.
-  It gave the checksums of releases 1.0 and 2.0 through their final databases,
-  the grade's timing ECO among them, so the changed ``fast/timing_eco.tcl`` and
-  ``fast/timing_eco_swap.tcl`` leave the grade as it was, and release 2.1's
-  through global route. Release 1.0 passed its sign-off and own checks again.
+  It gave the checksums of releases 1.0, 2.0 and 2.1 through their final
+  databases, the timing ECOs of the grade and release 2.1 among them, so the
+  changed ``fast/timing_eco.tcl`` and ``fast/timing_eco_swap.tcl`` leave both
+  as they were. Release 1.0 passed its sign-off and own checks again.
   Release 1.1's ECO, the other sign-off runs and release 2.2's ``--release``
   run were not made.
 - The macro clock-gate leads at the tree step were 22.9 to 53.8 ps against the

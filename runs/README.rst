@@ -362,7 +362,7 @@ the core utilization beside it.
      - not read
    * - `signoff-12 <signoff-12.rst>`_ (clean ``make signoff`` of 1a73e6a, moved to 648ec4b)
      - stopped before release 2.2's detailed route; release 1.0 SIGNOFF PASS (28) and own checks
-       pass, releases 1.0 and 2.0 with their recorded checksums, release 2.1's through global route
+       pass, releases 1.0, 2.0 and 2.1 with their recorded final databases
      - +72.6 (1.0)
      - 0
      - +3.0 (1.0, FF)

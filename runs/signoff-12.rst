@@ -46,12 +46,14 @@ timing ECO's final database) against the runs that first made them::
                  5_1_grt ba78939f4c5a9932dba2        5_2_route 0600f6d9e8e323d9e229
                  6_1_fill f116bd0cb55b48b0d474       fast_eco 6_final.odb e1bfedc6 (signoff-9: same)
    release 2.1   3_5_place_dp 250bcd88742ecc4acedd   4_1_cts d8b75d476c3dec5b1ca0
-                 5_1_grt 9e0d565c66380a396995        (signoff-11: same, route not finished here)
+                 5_1_grt 9e0d565c66380a396995        5_2_route b1514dd3e719b96132cf
+                 6_1_fill ce08d6bc178cfccdf637       fast_eco 6_final.odb 194018de (signoff-11: same)
    release 2.2   3_5_place_dp 3408e8ee54d86e1e847d   4_1_cts 7ddc264f852939bf2f05
                  5_1_grt 042b1c7a15042b7a00bc        (gates-signoff-1 printed no checksums)
 
-The grade's timing ECO gives signoff-9's final database byte for byte, so the timing ECO scripts
-that release 2.2 changed leave the grade as it was, as they were written to.
+The timing ECOs of the grade and of release 2.1 (run again by hand, after the out-of-memory kill)
+give the final databases of signoff-9 and signoff-11 byte for byte, so the timing ECO scripts that
+release 2.2 changed leave both releases as they were, as they were written to.
 
 Release 1.0's sign-off::
 

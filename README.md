@@ -64,7 +64,7 @@ and the integration notes say what changes for the chip.
   withdrawn, and release 2.2 replaces it (Baffin-JND releases, section Release 2.1).
 - Release 2.2 is signed off only in the workspace (run gates-signoff-1). Its clean `make signoff`
   (run signoff-12) stopped before release 2.2's detailed route, after release 1.0's sign-off had
-  passed again and releases 1.0, 2.0 and 2.1 had given their recorded checksums, so the clean run,
+  passed again and releases 1.0, 2.0 and 2.1 had given their recorded final databases, so the clean run,
   the `--release` run and the tag `v2.2` are still to be made.
 - Release 2.2 keeps +8.9 ps of setup at SS. Its macro clock-gate leads at the tree step (22.9 to
   53.8 ps) did not converge to the aim of 58 ps, and after the tree's repair engine 6's skew read
