@@ -37,16 +37,20 @@ route: cts
 final: route
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' final
 
-# make alone rebuilds every result from the checkout: the five layouts, signed off with their own
-# checks, and then the hand-off views of releases 1.0, 1.1, 2.0, 2.1 and 2.2, each checked.
+# make alone rebuilds every result from the checkout: the five layouts of make signoff and the two
+# of make held-signoff, signed off with their own checks, and then the hand-off views of releases
+# 1.0, 1.1, 2.0, 2.1, 2.2, 1.2 and 2.3, each checked.
 .DEFAULT_GOAL := all
 all:
 	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory held-signoff
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory eco-views
 	$(MAKE) --no-print-directory fast-views
 	$(MAKE) --no-print-directory lp-views
 	$(MAKE) --no-print-directory gates-views
+	$(MAKE) --no-print-directory resync-views
+	$(MAKE) --no-print-directory grade-resync-views
 
 # Release 1.0 and then release 2.1 are laid out beside the 1.2 GHz grade and then release 2.2, on
 # eight threads each, the grade and releases 2.1 and 2.2 through their timing ECO stages. Release
@@ -69,6 +73,28 @@ signoff:
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	$(MAKE) --no-print-directory gates-signoff || status=1; \
+	exit $$status
+
+# Releases 1.2 and 2.3 (held headers) are laid out side by side, on eight threads each, once make
+# signoff has made releases 1.1 and 2.2, whose final databases their frozen checks start from. Two
+# layouts at a time is the most that the machine's memory holds, since each detailed router needs
+# about 20 GB. Each is then signed off with its own checks, and release 1.2's bench is run on the
+# final netlists of releases 1.1 and 2.2, where it must fail.
+.PHONY: held-signoff
+
+held-signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	ls $(ECO_RESULTS)/6_final.odb $(GRADE_RESYNC_BAD_RESULTS)/6_final.odb > /dev/null
+	( $(MAKE) --no-print-directory -j1 resync-final > $(SIGNOFF_LOGS)/resync-final.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/resync-final.status ) & first=$$!; \
+	$(MAKE) --no-print-directory -j1 grade-resync-eco; grade=$$?; \
+	wait $$first; \
+	cat $(SIGNOFF_LOGS)/resync-final.log; \
+	test $$grade -eq 0 && test "$$(cat $(SIGNOFF_LOGS)/resync-final.status)" = 0
+	status=0; \
+	$(MAKE) --no-print-directory resync-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-resync-signoff || status=1; \
+	$(MAKE) --no-print-directory resync-bench-bad || status=1; \
 	exit $$status
 
 # release 1.0 and release 1.1, each signed off with its own checks

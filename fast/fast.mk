@@ -72,10 +72,17 @@ FAST_ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 fast-eco: fast-final
 	$(MAKE) --no-print-directory $(FAST_ECO_RESULTS)/6_final.gds
 
-$(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl fast/timing_eco_swap.tcl
+# A configuration may name a script of its own (FAST_ECO_HOOK) that adds Vt swaps to the repair's
+# list before they are made; release 2.3 repairs its engine skews this way.
+FAST_ECO_HOOK =
+
+$(FAST_ECO_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.odb fast/timing_eco.tcl fast/timing_eco_swap.tcl $(FAST_ECO_HOOK)
 	mkdir -p $(FAST_ECO_RESULTS) $(FAST_WORK)/logs/asap7/baffin_jnd/fast_eco
 	$(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
 	  RUN_SCRIPT=$(CURDIR)/fast/timing_eco.tcl RUN_LOG_NAME_STEM=timing_eco run
+	if test -n "$(FAST_ECO_HOOK)"; then \
+	  $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
+	    RUN_SCRIPT=$(CURDIR)/$(FAST_ECO_HOOK) RUN_LOG_NAME_STEM=timing_eco_hook run || exit 1; fi
 	if test -f $(FAST_ECO_STEPS)/vt_swaps.txt; then \
 	  $(FAST_ORFS) DONT_USE_CELLS='$(DONT_USE)' ECO_STEPS=$(FAST_ECO_STEPS) \
 	    RUN_SCRIPT=$(CURDIR)/fast/timing_eco_swap.tcl RUN_LOG_NAME_STEM=timing_eco_swap run; fi

@@ -8,7 +8,8 @@ GRADE_RESYNC_SETTINGS = FAST_SOURCE=$(GRADE_RESYNC_SOURCE) \
   FAST_CONFIG=fast_resync/config.mk FAST_SIGNOFF=signoff/baffin_jnd_fast_resync.toml FAST_WORK=$(GRADE_RESYNC_WORK) \
   FAST_CHECKS_DIR=build/own_checks_fast_resync FAST_VIEWS=$(CURDIR)/build/views_fast_resync \
   FAST_VIEWS_WORK=$(CURDIR)/build/views_fast_resync_work FAST_EXTRA_CHECKS=stage-check \
-  STAGE_SIGNOFF=build/signoff/baffin_jnd_fast_resync BENCH_FILE=$(GRADE_RESYNC_SOURCE)/tb/baffin_jnd_tb.sv
+  STAGE_SIGNOFF=build/signoff/baffin_jnd_fast_resync BENCH_FILE=$(GRADE_RESYNC_SOURCE)/tb/baffin_jnd_tb.sv \
+  FAST_ECO_HOOK=fast_resync/engine_skew.tcl
 
 grade-resync-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-$* $(GRADE_RESYNC_SETTINGS)

@@ -106,10 +106,14 @@ name = "engine_5_gate_open"
 build = "sed -i \"s/assign gate_enable = engines_open | reset;/assign gate_enable = (4 * q + m == 5) ? 1'b1 : engines_open | reset;/\" build/fast_resync/src/rtl/jnd_distribution.sv"
 fails = "bench"
 
-# the grade's two timing changes, each made to register the wrong words
+# The grade's range mask timing change, made to register the wrong words. Release 2.3 has no
+# registered number difference: its synchroniser reads the numbers that the ports hold, so release
+# 2.2's fault on that register has nothing to change here and caught nothing (run held-signoff-1).
+# In its place, the state stream's number is read as the reference stream's; the build fails if
+# the line is not found.
 [[fault]]
-name = "stale_number_difference"
-build = "sed -i \"s/2'b01: ref_minus_cur <= ref_number - cur_entry;/2'b01: ref_minus_cur <= ref_number - cur_number;/\" build/fast_resync/src/rtl/jnd_picture_sync.sv"
+name = "state_number_read_as_reference"
+build = "sed -i 's/state_minus_cur = state_number - cur_number;/state_minus_cur = ref_number - cur_number;/' build/fast_resync/src/rtl/jnd_picture_sync.sv && grep -q 'state_minus_cur = ref_number - cur_number;' build/fast_resync/src/rtl/jnd_picture_sync.sv"
 fails = "bench"
 
 [[fault]]
