@@ -738,7 +738,7 @@ Each case was worked through the RTL, and H-1 was also simulated.
      - ``header_taken`` is registered in the slice, and the take register
        clears one cycle later, which is harmless because the word after a
        header is never a header.
-     - sign-off timing of releases 1.2 and 2.3
+     - sign-off timing of releases 1.2 and 2.3 (run held-signoff-1)
    * - H-5
      - The interface said in one place that the reference and state ports
        wait for the current header to be taken and in another for it to

@@ -32,13 +32,115 @@ order of the release that it replaces. Their patches are in ``resync/`` and
 ``fast_resync/``, and their configurations are
 ``signoff/baffin_jnd_resync.toml`` and ``signoff/baffin_jnd_fast_resync.toml``.
 
-Both are verified at RTL and not yet signed off. In the workspace (run
-held-headers-1) the lock, design, bench, coverage and mutant checks of both
-configurations pass, release 1.2's bench passes on its synthesized netlist
-from four starts and release 2.3's from two, ``make resync-proof`` proves
-the pairing, and the four cases of resynchronisation after reset fail on the
-RTL of releases 1.1 and 2.2. Their layouts and sign-off runs have not been
-made.
+Both end in SIGNOFF PASS with their own checks passing, in the workspace (run
+held-signoff-1): release 1.2 with 30 checks, frozen against release 1.1's
+final database, and release 2.3 with 30 checks after its timing ECO. Neither
+has a tag: the clean ``make signoff`` and ``make held-signoff`` and the
+``--release`` runs are still to be made. In the workspace (run held-headers-1)
+release 1.2's bench passes on both releases' synthesized netlists, ``make
+resync-proof`` proves the pairing, and the four cases of resynchronisation
+after reset fail on the RTL of releases 1.1 and 2.2. In run held-signoff-1
+release 1.2's bench passes on the final netlists of releases 1.2 and 2.3
+(sign-off's gatesim, 24 of 24) and fails on the synthesized and final
+netlists of releases 1.1 and 2.2 with the streams starting on pictures 1, 5
+and 5 (``make resync-bench-bad``). Release 2.3's whole sign-off run was frozen
+against release 2.1's final database, and its frozen check was run again
+alone against release 2.2's, rebuilt in a clean clone; both read no change
+of pins, pin order or outline. Release 1.2's views pass ``make resync-views``.
+
+.. list-table:: Releases 1.2 and 2.3 against the releases that they replace
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - figure
+     - release 1.2 (held-signoff-1)
+     - release 1.1 (eco-1)
+     - release 2.3 (held-signoff-1)
+     - release 2.2 (gates-signoff-1)
+   * - setup at SS / TT / FF
+     - +47.3 / +159.8 / +216.7 ps
+     - +66.7 / +174.0 / +224.2 ps
+     - +8.3 / +108.1 / +149.3 ps
+     - +8.9 / +101.1 / +131.9 ps
+   * - hold at SS / TT / FF
+     - +19.2 / +11.3 / +3.1 ps
+     - +10.8 / +7.7 / +3.5 ps
+     - +18.5 / +14.8 / +7.8 ps
+     - +33.3 / +19.3 / +9.0 ps
+   * - clock slew at TT
+     - 39.8 ps
+     - 34.5 ps
+     - 41.8 ps
+     - 39.5 ps
+   * - port registers' offset, functional mode at SS
+     - 24.0 ps (at most 47.05)
+     - 34.1 ps
+     - 13.5 ps (at most 41.65)
+     - 19.2 ps
+   * - engine skew against the stage registers at SS
+     - not applicable
+     - not applicable
+     - -6.0 to +7.1 ps
+     - +0.2 to +6.5 ps
+   * - static IR drop
+     - 1.53%
+     - 2.14%
+     - 0.76%
+     - 0.76%
+   * - full-load standard-cell power (power summary, TT)
+     - 29.639 mW
+     - 28.74 mW
+     - 26.673 mW (at most 27.28)
+     - 26.277 mW (at most 27.28)
+   * - idle / quarter load
+     - 9.4% / 30.6%
+     - 9.0% / 30.4%
+     - 11.9% / 32.4%
+     - 11.9% / 32.3%
+   * - ``power_mw`` in sign-off
+     - 53.75 mW
+     - 52.9 mW
+     - 53.92 mW (goal at most 56.62)
+     - 53.54 mW
+   * - gated flops
+     - 91.3% (7,384 of 8,084)
+     - 91.5% (7,384 of 8,068)
+     - 91.0% (5,984 of 6,577)
+     - 91.1% (5,984 of 6,567)
+   * - SLVT cells
+     - 19.2% (9,621 of 50,054)
+     - 0.5% (241 of 48,577)
+     - 0.5% (225 of 49,085)
+     - 0.5% (244 of 48,024)
+   * - placed cells
+     - 50,054 and 9 macros
+     - 48,577 and 9 macros
+     - 49,085 and 9 macros
+     - 48,024 and 9 macros
+   * - scan chains
+     - 16 of 505 and 506 flops
+     - 16 of 504 and 505 flops
+     - 16 of 411 and 412 flops
+     - 16 of 410 and 411 flops
+
+Release 2.3's first routed block read engine skews of -10.5 to +11.6 ps at SS,
+outside the specification's window of 10 ps (section Clock tree of release
+2.2). Its timing ECO now repairs them (``fast_resync/engine_skew.tcl``, named
+by ``FAST_ECO_HOOK`` in ``fast_resync/fast_resync.mk``): an engine more than
+8 ps late gets its engine gate one Vt faster, and one more than 8 ps early
+gets the buffer in front of its gate one Vt slower, on the routed database
+without moving a wire. On release 2.3 it made engine 11's buffer RVT and
+engines 12 to 15's gates LVT. Release 2.2's fault on the registered number
+difference, which release 2.3 no longer has, is replaced in release 2.3's
+configuration by a fault on release 2.3's own compare, and the two surviving
+mutants of its draw that hold an engine enable open are planted as faults
+(runs/held-signoff-1.rst).
+
+Release 1.2 uses SLVT for 19.2% of its cells against 0.5% in release 1.1,
+within the bound of 25%, and its full-load standard-cell power is 3% above
+release 1.1's. Release 1.1's layout is release 1.0's with one module patched,
+while release 1.2 is laid out again; which repair step chose the SLVT cells
+has not been read.
 
 Release 2.2
 ===========

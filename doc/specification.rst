@@ -1621,6 +1621,16 @@ is the one that sign-off takes from the routed block, and swaps the driver of
 every net whose slew exceeds 304 ps to the next faster Vt (``ECO_SLEW_LIMIT``),
 which keeps the wiring as it is.
 
+Release 2.3's routed block read engine skews of -10.5 to +11.6 ps, outside the
+window, and its timing ECO repairs them on the routed database
+(``fast_resync/engine_skew.tcl``). An engine whose skew is more than 8 ps
+late gets its engine gate one Vt faster, and one that is more than 8 ps early
+gets the buffer in front of its engine gate one Vt slower; the swaps move only
+that engine's registers and no wire. The step reads the skews again with the
+swaps made and fails if any lies outside the window. On release 2.3 it gave
+-6.0 to +7.1 ps at SS, with the stage's setup at +11.2 ps and hold at FF at
++18.0 ps (run held-signoff-1).
+
 Picture synchroniser with held headers
 ======================================
 

@@ -369,6 +369,15 @@ the core utilization beside it.
      - none
      - none
      - 7,091 (1.0)
+   * - `held-signoff-1 <held-signoff-1.rst>`_ (releases 1.2 and 2.3, workspace at fe4f881 and 7b57cb3)
+     - release 1.2 SIGNOFF PASS (30) and own checks pass; release 2.3 SIGNOFF PASS (30) and own
+       checks pass after its engine skew repair
+     - +47.3 (1.2), +8.3 (2.3)
+     - 0
+     - +3.1 (1.2, FF), +7.8 (2.3, FF)
+     - none
+     - 0
+     - 7,261 (1.2), 6,690 (2.3)
 
 ``signoff.csv`` holds the main figures of signoff-5 as the sign-off command wrote them
 (``signoff run signoff/baffin_jnd.toml --record``), and under ``baffin_jnd_eco`` those of eco-1
@@ -376,8 +385,9 @@ the core utilization beside it.
 fast-signoff-3 (``signoff run signoff/baffin_jnd_fast.toml --record``), and under
 ``baffin_jnd_fast_lp`` those of lp-signoff-2 (``signoff run signoff/baffin_jnd_fast_lp.toml
 --record``), and under ``baffin_jnd_fast_gates`` those of gates-signoff-1 (``signoff run
-signoff/baffin_jnd_fast_gates.toml --record``); the record check holds
-later runs within 2% of them.
+signoff/baffin_jnd_fast_gates.toml --record``), and under ``baffin_jnd_resync`` and
+``baffin_jnd_fast_resync`` those of held-signoff-1 (``signoff run signoff/NAME.toml --record``
+on releases 1.2 and 2.3); the record check holds later runs within 2% of them.
 
 The floorplan check was also run once on a bad input, as `check-floorplan-bad <check-floorplan-bad.rst>`_
 records.

@@ -74,3 +74,33 @@ baffin_jnd_fast_lp,setup_slack_ns,0.007394
 baffin_jnd_fast_lp,synth_cells,45671
 baffin_jnd_fast_lp,timed_endpoints,34362
 baffin_jnd_fast_lp,wire_length_um,294412
+baffin_jnd_fast_resync,bench_cycles_per_block,512
+baffin_jnd_fast_resync,bench_window_end_ns,64338
+baffin_jnd_fast_resync,bench_window_start_ns,616
+baffin_jnd_fast_resync,cell_area_um2,6690.03
+baffin_jnd_fast_resync,core_area_um2,28208.2
+baffin_jnd_fast_resync,die_area_um2,28953.4
+baffin_jnd_fast_resync,excepted_endpoints,0
+baffin_jnd_fast_resync,exceptions,1
+baffin_jnd_fast_resync,hold_slack_ns,0.007757
+baffin_jnd_fast_resync,period_ns,0.833
+baffin_jnd_fast_resync,power_mw,53.9219
+baffin_jnd_fast_resync,setup_slack_ns,0.008348
+baffin_jnd_fast_resync,synth_cells,46700
+baffin_jnd_fast_resync,timed_endpoints,34460
+baffin_jnd_fast_resync,wire_length_um,293944
+baffin_jnd_resync,bench_cycles_per_block,512
+baffin_jnd_resync,bench_window_end_ns,72679
+baffin_jnd_resync,bench_window_start_ns,695
+baffin_jnd_resync,cell_area_um2,7260.99
+baffin_jnd_resync,core_area_um2,28208.2
+baffin_jnd_resync,die_area_um2,28953.4
+baffin_jnd_resync,excepted_endpoints,0
+baffin_jnd_resync,exceptions,1
+baffin_jnd_resync,hold_slack_ns,0.003134
+baffin_jnd_resync,period_ns,0.941
+baffin_jnd_resync,power_mw,53.7463
+baffin_jnd_resync,setup_slack_ns,0.047297
+baffin_jnd_resync,synth_cells,48271
+baffin_jnd_resync,timed_endpoints,41980
+baffin_jnd_resync,wire_length_um,302686

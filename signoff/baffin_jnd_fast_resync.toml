@@ -205,6 +205,20 @@ VSS = [
   ["M9", 117.080, 167.080], ["M9", 109.080, 155.080], ["M9", 109.080, 161.080], ["M9", 109.080, 167.080],
 ]
 
+# The two surviving mutants of release 2.3's sign-off mutant draw (run held-signoff-1) that hold
+# a group's engine enable open: the operand stage's valid bit read as 1 in the enable, and the
+# valid register itself loaded with 1. They change no port, and the mutants check drops the
+# assertions that catch them, so they are planted here, where the bench runs with them.
+[[fault]]
+name = "operand_valid_held_in_engine_enable"
+build = "sed -i \"s/engines_open <= segment_valid | group_valid | operand_valid | difference_valid | partial_valid;/engines_open <= segment_valid | group_valid | 1'b1 | difference_valid | partial_valid;/\" build/fast_resync/src/rtl/jnd_distribution.sv && grep -q \"group_valid | 1'b1 | difference_valid\" build/fast_resync/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
+[[fault]]
+name = "operand_valid_loaded_with_one"
+build = "sed -i \"s/operand_valid <= group_valid;/operand_valid <= 1'b1;/\" build/fast_resync/src/rtl/jnd_distribution.sv && grep -q \"operand_valid <= 1'b1;\" build/fast_resync/src/rtl/jnd_distribution.sv"
+fails = "bench"
+
 # release 2.2's ports and synchroniser, which take a header unasked and lose it in a reset, and read
 # a stream two pictures behind as two ahead
 [[fault]]

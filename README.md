@@ -10,7 +10,11 @@ project's own Tcl hooks, with nine SRAM macros. Two releases are in service: rel
 941 ps (SS, 0.63 V, 100 C) and release 2.2 at 833 ps, the 1.2 GHz grade with each SAD engine's
 own clock gate restored, which replaces release 2.1. Release 2.2 ends in SIGNOFF PASS with its
 own checks passing (run gates-signoff-1, in the workspace at ddc2187); its clean `make signoff`
-and its `--release` run are still to be made, so it is not yet released.
+and its `--release` run are still to be made, so it is not yet released. Releases 1.2 and 2.3,
+releases 1.1 and 2.2 whose input ports hold each header until the block asks for it, so that the
+three input streams start on the same picture after any resets, also end in SIGNOFF PASS with
+their own checks passing in the workspace (run held-signoff-1, commit 7b57cb3), and are not yet
+released either.
 
 <img src="runs/gates-signoff-1.png" width="300" alt="routed release 2.2, run gates-signoff-1">
 
@@ -41,6 +45,24 @@ estimates.
 | own clock gate for each engine, the aligner and the filter (`unit_gates`) | each has a clock gate of its own | passes on both netlists | passes on both netlists | gates-signoff-1 (release 1.1's netlists of signoff-11) |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks) | SIGNOFF PASS (30 checks), in the workspace; clean `make signoff` and `--release` not yet run | eco-1, signoff-8, release-2, signoff-11; gates-signoff-1 |
 
+Releases 1.2 and 2.3 against the same targets, from run held-signoff-1 in the workspace (release
+1.2 laid out at fe4f881, release 2.3's timing ECO at 7b57cb3); Baffin-JND releases, section
+Releases 1.2 and 2.3, sets them beside releases 1.1 and 2.2.
+
+| target | release 1.2 at 941 ps | release 2.3 at 833 ps |
+|---|---|---|
+| setup at SS / TT / FF | +47.3 / +159.8 / +216.7 ps | +8.3 / +108.1 / +149.3 ps |
+| hold at SS / TT / FF | +19.2 / +11.3 / +3.1 ps | +18.5 / +14.8 / +7.8 ps |
+| clock slew at TT | 39.8 ps | 41.8 ps |
+| port registers' clock offset, functional mode at SS | 24.0 ps | 13.5 ps |
+| static IR drop | 1.53% (estimate) | 0.76% (estimate) |
+| full-load standard-cell power; idle / quarter load | 29.639 mW; 9.4% / 30.6% | 26.673 mW (at most 27.28); 11.9% / 32.4% |
+| `power_mw` in sign-off | 53.75 mW (estimate) | 53.92 mW (at most 56.62, estimate) |
+| gated flops / SLVT cells | 91.3% / 19.2% | 91.0% / 0.5% |
+| placed cells; scan chains | 50,054 and 9 macros; 16 of 505 and 506 flops | 49,085 and 9 macros; 16 of 411 and 412 flops |
+| engine skew against the stage registers at SS | not applicable | -6.0 to +7.1 ps (window 10 ps) |
+| sign-off | SIGNOFF PASS (30 checks), own checks pass | SIGNOFF PASS (30 checks), own checks pass |
+
 ## Releases
 
 | release | tag | commit | change | sign-off runs | status |
@@ -51,8 +73,8 @@ estimates.
 | 2.0.1 | `v2.0.1` | 0d4eb96 | the grade's Liberty views timed from a cell at `clk` | views-6, release-4 | superseded |
 | 2.1 | `v2.1` | c00049f | power recovery, four engines share an operand stage and a clock gate | lp-signoff-2, signoff-11, release-5 | withdrawn, replaced by 2.2 |
 | 2.2 | none yet | none yet | each engine's own clock gate restored on release 2.1 | gates-signoff-1 (workspace) | signed off in the workspace, not yet released |
-| 1.2 | none | none | release 1.1 with held headers: the streams start on the same picture after any resets | held-headers-1 (RTL and synthesized netlist) | verified at RTL, not laid out or signed off |
-| 2.3 | none | none | release 2.2 with held headers | held-headers-1 (RTL and synthesized netlist) | verified at RTL, not laid out or signed off |
+| 1.2 | none yet | 7b57cb3 | release 1.1 with held headers: the streams start on the same picture after any resets | held-headers-1, held-signoff-1 (workspace) | signed off in the workspace, not yet released |
+| 2.3 | none yet | 7b57cb3 | release 2.2 with held headers | held-headers-1, held-signoff-1 (workspace) | signed off in the workspace, not yet released |
 
 Baffin-JND releases gives each release's figures, build and history in a section of its own,
 and the integration notes say what changes for the chip.
@@ -76,12 +98,21 @@ and the integration notes say what changes for the chip.
 - In releases 1.1 and 2.0 to 2.2, a second reset before the first picture after a reset has
   started, or a source that restarts at the picture it was in while another port has taken the
   next header, can leave the streams four pictures apart (the interface document, last section).
-  Releases 1.2 and 2.3 mend it and pass their function checks and proof (run held-headers-1), but
-  their layouts and sign-off runs are still to be made, so the mend is in no signed-off release.
+  Releases 1.2 and 2.3 mend it, pass their function checks and proof (run held-headers-1) and end
+  in SIGNOFF PASS with their own checks in the workspace (run held-signoff-1). Their clean
+  `make signoff` and `make held-signoff`, `--release` runs, tags and hand-off views are still to
+  be made, so the mend is in no released build yet.
 - Releases 1.2 and 2.3 change the input ports: one word in every two cycles, and a source must
   keep each word until it is taken and hold valid low while it is reset with the block. Release
   2.3 therefore departs from the grade's rule that no port changes in any cycle (design review,
   H-3).
+- Release 1.2 uses SLVT for 19.2% of its cells (release 1.1: 0.5%), within the bound of 25%, and
+  its full-load standard-cell power is 3% above release 1.1's; which repair step chose the SLVT
+  cells has not been read (run held-signoff-1).
+- Release 1.2's and release 2.3's sign-off runs read the frozen start from a clean clone's build
+  (`-D released=`): release 1.1's final database for release 1.2, and release 2.1's for release
+  2.3's whole run, with release 2.3's frozen check run again alone against release 2.2's final
+  database once that was made (run held-signoff-1).
 - In release 1.1, the router's repair passes moved the wiring of 172 nets that the patch did not
   touch, 61 of them clock nets (Baffin-JND releases, section Release 1.1).
 - Hold at FF is +3.5 ps in release 1.1 on a scan hop between two leaves of the tree, and a chip
@@ -111,11 +142,16 @@ A group that fails or leaves no exit status fails CI. `.ci/run` installs what it
 it.
 
 `make signoff` builds release 1.0 from a clean checkout to GDS, applies the release 1.1 ECO to
-that layout, lays out the grade and release 2.1 beside it, and runs the sign-off command and
-the project's own checks on releases 1.0, 1.1, 2.0 and 2.1 in turn. It takes hours (212 minutes
-in run signoff-11). `make` alone (target `all`) runs `make signoff` and then writes and checks
-the hand-off views of those releases (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and
-the per-load power summary), release 1.0's with `make views` into `build/views/`.
+that layout, lays out the grade and releases 2.1 and 2.2 beside it, and runs the sign-off command
+and the project's own checks on releases 1.0, 1.1, 2.0, 2.1 and 2.2 in turn. It takes hours (212
+minutes in run signoff-11, with four releases). `make held-signoff` then lays out releases 1.2
+and 2.3 side by side, signs them off with their own checks against the final databases of
+releases 1.1 and 2.2, and runs release 1.2's bench on releases 1.1's and 2.2's final netlists,
+where it must fail (about three and a half more hours, from the stage times of run
+held-signoff-1, which ran the same stages by hand; `make held-signoff` itself has not been run
+whole). Two layouts at a time is the most that the machine's memory holds. `make` alone (target `all`) runs both and then writes and checks the
+hand-off views of every release (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the
+per-load power summary), release 1.0's with `make views` into `build/views/`.
 
 Release 1.0's stages are `make synth`, `floorplan`, `place`, `cts`, `route`, `final` and
 `own-checks`, and release 1.1's carry the prefix `eco-`. The grade's targets carry the prefix
