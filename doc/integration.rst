@@ -716,8 +716,10 @@ compare. A source that sends one wrong picture number (not handled by either)
 therefore leaves the streams two pictures apart until the next reset in
 releases 1.2 and 2.3.
 
-The views are new and must replace those of releases 1.1 and 2.2; they have
-not been written yet. Both releases end in SIGNOFF PASS with their own checks
+The views are new and must replace those of releases 1.1 and 2.2; ``make
+resync-views`` and ``make grade-resync-views`` write them into
+``build/views_resync/`` and ``build/views_fast_resync/`` and pass their checks
+(run held-signoff-1). Both releases end in SIGNOFF PASS with their own checks
 in the workspace (run held-signoff-1) and are not yet released. For the
 chip's power budget, release 1.2's full-load standard-cell power at TT is
 29.6 mW against release 1.1's 28.7 mW, and release 2.3's 26.7 mW against

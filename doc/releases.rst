@@ -46,7 +46,8 @@ netlists of releases 1.1 and 2.2 with the streams starting on pictures 1, 5
 and 5 (``make resync-bench-bad``). Release 2.3's whole sign-off run was frozen
 against release 2.1's final database, and its frozen check was run again
 alone against release 2.2's, rebuilt in a clean clone; both read no change
-of pins, pin order or outline. Release 1.2's views pass ``make resync-views``.
+of pins, pin order or outline. Both releases' views pass ``make resync-views`` and ``make
+grade-resync-views``.
 
 .. list-table:: Releases 1.2 and 2.3 against the releases that they replace
    :header-rows: 1

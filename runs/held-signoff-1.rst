@@ -178,6 +178,17 @@ on result 95 after reset 7, as on their RTL in run held-headers-1. The same benc
 releases 1.2 and 2.3's synthesized and final netlists in their sign-off runs above (gatesim 24
 of 24).
 
+Views
+-----
+
+``make resync-views`` and ``make grade-resync-views`` wrote and checked both releases' hand-off
+views; each passed::
+
+   power_summary: PASS ... (29.639 mW for release 1.2, 26.673 mW for release 2.3)
+   view_power: PASS
+   check_abstract: PASS, 307 pins, 30 obstruction rectangles, keep-out x 115.266 to 139.266, y 183.900 to 207.900 um
+   check_views: PASS, every interface within 6.0 ps of flat timing without derates (hold at the outputs at most 6.0 ps worse), both SDC views read on the netlist view without a warning
+
 Not run
 -------
 

@@ -99,9 +99,10 @@ and the integration notes say what changes for the chip.
   started, or a source that restarts at the picture it was in while another port has taken the
   next header, can leave the streams four pictures apart (the interface document, last section).
   Releases 1.2 and 2.3 mend it, pass their function checks and proof (run held-headers-1) and end
-  in SIGNOFF PASS with their own checks in the workspace (run held-signoff-1). Their clean
-  `make signoff` and `make held-signoff`, `--release` runs, tags and hand-off views are still to
-  be made, so the mend is in no released build yet.
+  in SIGNOFF PASS with their own checks in the workspace (run held-signoff-1). Their hand-off
+  views pass their checks (`make resync-views`, `make grade-resync-views`). Their clean
+  `make signoff` and `make held-signoff`, `--release` runs and tags are still to be made, so the
+  mend is in no released build yet.
 - Releases 1.2 and 2.3 change the input ports: one word in every two cycles, and a source must
   keep each word until it is taken and hold valid low while it is reset with the block. Release
   2.3 therefore departs from the grade's rule that no port changes in any cycle (design review,
