@@ -369,7 +369,7 @@ the core utilization beside it.
      - none
      - none
      - 7,091 (1.0)
-   * - `held-signoff-1 <held-signoff-1.rst>`_ (releases 1.2 and 2.3, workspace at fe4f881 and 7b57cb3)
+   * - `held-signoff-1 <held-signoff-1.rst>`_ (releases 1.2 and 2.3, workspace at fe4f881 and 7b57cb3; ci-9 to ci-11)
      - release 1.2 SIGNOFF PASS (30) and own checks pass; release 2.3 SIGNOFF PASS (30) and own
        checks pass after its engine skew repair
      - +47.3 (1.2), +8.3 (2.3)

@@ -189,6 +189,21 @@ views; each passed::
    check_abstract: PASS, 307 pins, 30 obstruction rectangles, keep-out x 115.266 to 139.266, y 183.900 to 207.900 um
    check_views: PASS, every interface within 6.0 ps of flat timing without derates (hold at the outputs at most 6.0 ps worse), both SDC views read on the netlist view without a warning
 
+CI
+--
+
+``.ci/run`` in clean clones with an empty home folder: ci-9 (7b57cb3) passed its 14 groups in
+2,302 s and ci-10 (b68d733) in 2,439 s. The CI run on 92eb6c2 after the session ended failed
+after 2,041 s: every group passed but the proofs', where the k-induction of release 2.1's shared
+operands reached the proof's time limit of 300 s and ended as TIMEOUT. Its inputs have not
+changed since run lp-proof-1, where it took 103 s; it took 222 s, 219 s and 269 s in ci-8 to
+ci-10, and 278 s when run alone (``make lp-proof``) on the idle machine at 92eb6c2. Why it slowed
+was not found. Commit 7f33762 raises the limit of that proof and of the two other proofs of
+releases 2.1 and 2.2 (sequencer gate; engine gates, 221 s in ci-10) from 300 s to 1,800 s, the
+limit of the resynchronisation proof; a time-out still ends the target in an error. ci-11
+(7f33762) passed its 14 groups in 2,522 s, the shared-operand proof in 287 s and the engine-gate
+proof in 213 s.
+
 Not run
 -------
 
