@@ -560,10 +560,9 @@ enable. The plan carried the fixes of S-1 to S-5 before the work began.
        withdrawn release. ``make signoff`` reports it and goes on to the
        other releases. Running the check as an expected failure on release
        2.1 was not taken, because it would turn a standing miss into a
-       passing item. The list is ``fast_lp/listed_misses``, since the locked
-       pending list admits no rows of the project's own checks.
-     - ``fast_lp/listed_misses`` and the clean ``make signoff`` run of
-       release 2.2
+       passing item. The row is the ``unit_gates`` row of
+       ``signoff/pending``, which release 2.1's own checks read.
+     - ``signoff/pending`` and the clean ``make signoff`` run of release 2.2
    * - S-3
      - Release 2.1's worst difference path (group 1's ``operand_segment`` to
        engine 5's ``difference``, +17.3 ps at SS) starts and ends on one gated

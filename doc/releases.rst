@@ -253,10 +253,8 @@ the chip is in the integration notes, section Release 2.1.
 Release 2.1 is withdrawn. It gates the difference, adder-tree and accumulator
 registers of four engines from one clock gate, so it misses the requirement
 that each engine has its own clock gate. The miss is listed with its figure
-in ``fast_lp/listed_misses``, which release 2.1's own checks read, and release
-2.2 replaces the release (section Release 2.2). The locked pending list admits
-no rows of the project's own checks, so the miss is not in
-``signoff/pending``.
+in the ``unit_gates`` row of ``signoff/pending``, which release 2.1's own
+checks read, and release 2.2 replaces the release (section Release 2.2).
 
 Sign-off
 --------

@@ -17,12 +17,9 @@ FAST_CHECK_SETTINGS = CHECK_RESULTS=$(FAST_SIGNED) CHECK_NETLIST=$(FAST_SIGNED)/
 
 # like own-checks, on the layout as it stands
 # A check named in FAST_LISTED_MISSES that fails is reported and does not fail the target, as long
-# as the release's list of misses gives it with every figure that its FAIL lines print. Release 2.1
-# names the unit gate check this way, since it is withdrawn with that miss and still rebuilt. The
-# list is a file of the release's own, because the locked pending list admits no rows of the
-# project's own checks.
+# as signoff/pending lists it with every figure that its FAIL lines print. Release 2.1 names the
+# unit gate check this way, since it is withdrawn with that miss and still rebuilt.
 FAST_LISTED_MISSES =
-FAST_MISSES_FILE = /dev/null
 FAST_EXTRA_CHECKS =
 
 fast-own-checks: fast-src
@@ -36,12 +33,12 @@ fast-own-checks: fast-src
 	    FAST_DATABASE=$(FAST_SIGNED)/6_final.odb > $$log 2>&1; code=$$?; \
 	  cat $$log; \
 	  test $$code -eq 0 && continue; \
-	  row=$$(grep "^$$(echo $$check | tr - _) " $(FAST_MISSES_FILE)); \
+	  row=$$(grep "^$$(echo $$check | tr - _) " signoff/pending); \
 	  figures=$$(grep -o "FAIL, .*" $$log | sed 's/^FAIL, //' | sort -u); \
 	  listed=$$(echo " $(FAST_LISTED_MISSES) " | grep -c " $$check "); \
 	  if [ "$$listed" = 1 ] && [ -n "$$row" ] && [ -n "$$figures" ] && \
 	     echo "$$figures" | while read -r figure; do echo "$$row" | grep -qF -- "$$figure" || exit 1; done; then \
-	    echo "$$check: FAIL, a listed miss of this release with the figure that $(FAST_MISSES_FILE) gives"; \
+	    echo "$$check: FAIL, a listed miss of this release with the figure that signoff/pending gives"; \
 	  else \
 	    status=1; \
 	  fi; \

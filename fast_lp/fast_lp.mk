@@ -6,8 +6,7 @@ LP_SETTINGS = FAST_SOURCE=$(LP_SOURCE) \
   FAST_PATCHES='$(sort $(wildcard fast/*.patch)) $(sort $(wildcard fast_lp/*.patch))' \
   FAST_CONFIG=fast_lp/config.mk FAST_SIGNOFF=signoff/baffin_jnd_fast_lp.toml FAST_WORK=$(LP_WORK) \
   FAST_CHECKS_DIR=build/own_checks_fast_lp FAST_VIEWS=$(CURDIR)/build/views_fast_lp \
-  FAST_VIEWS_WORK=$(CURDIR)/build/views_fast_lp_work FAST_LISTED_MISSES=unit-gates \
-  FAST_MISSES_FILE=fast_lp/listed_misses
+  FAST_VIEWS_WORK=$(CURDIR)/build/views_fast_lp_work FAST_LISTED_MISSES=unit-gates
 
 lp-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fast-$* $(LP_SETTINGS)

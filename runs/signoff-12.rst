@@ -15,7 +15,8 @@ What happened
 
 The shared lock gained a pending list during the run, on which the project's own row for release
 2.1's unit gate check is not allowed, so ``signoff lock`` failed in the workspace. Commit 648ec4b
-moved that row to ``fast_lp/listed_misses``. The clone was moved from 1a73e6a to 648ec4b at 23:45,
+moved that row out of ``signoff/pending`` into a list of release 2.1's own, and the row went back
+once the locked list admitted it. The clone was moved from 1a73e6a to 648ec4b at 23:45,
 while the first two layouts were in detailed route and before any sign-off run. The commit changes
 no input of a layout.
 
