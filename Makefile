@@ -1,4 +1,5 @@
-FLOW_HOME ?= /opt/orfs/flow
+# the flow's folder, also passed to the project's scripts, which read it from the environment
+export FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES = 8
 
 WORK = $(CURDIR)/build/flow
