@@ -127,9 +127,9 @@ and the integration notes say what changes for the chip.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off: only its verdict SIGNOFF
-PASS signs the block off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7
-platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout with its Python
-module (`$PYTHON_EXE`) and Python 3.
+PASS signs the block off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`
+when unset) with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus
+Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 ## Use
 
